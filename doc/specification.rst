@@ -1,0 +1,546 @@
+Meissa-CCP specification
+========================
+
+Meissa-CCP is the chroma predictor of an AVS3 8K decoder. For every chroma
+block coded with two-step cross-component prediction (TSCPM) it fits a linear
+model to four neighboring luma/chroma pairs, applies the model to the
+co-located reconstructed luma at luma resolution, downsamples the result to
+chroma resolution, blends it with the decoder's conventional chroma prediction
+under position-dependent weights and smooths the edge rows and columns with the
+intra prediction filter (IPF). It supports Main 10 (10-bit samples) in 4:2:0,
+128x128 CTUs and pictures up to 8,192 luma samples wide.
+
+The block is one flat level, ``ccp``, on ASAP7 at 1.45 GHz (689.6 ps), with
+about 80,000 standard cells and 20 SRAM macros. The ports, registers and the
+handshake of every interface are tabled in the interface document
+(*Meissa-CCP interface*); this document gives the function, the arithmetic and
+the implementation.
+
+The arithmetic follows the structure of the TSCPM and IPF tools of
+*Information technology, Intelligent media coding, Part 2: Video* (AVS3),
+clauses "Two-step cross-component prediction" and "Intra prediction filter".
+Three points are this block's own and are stated as such below: the neighbor
+luma is taken from the adjacent luma row and column only, the reciprocal table
+has 16 entries of 9 bits, and the fusion and IPF weights are the ones given
+here. The results are therefore not claimed bit-exact to the standard's
+reference decoder, and no conformance stream has been run. The reference model
+(``model/ccp_model.sv``) is bit-exact to this document and is the testbench's
+scoreboard.
+
+
+Operation
+---------
+
+A block is predicted by two start commands, Cb then Cr. Each start names one
+component of one chroma block: its size W x H, its position, its TSCPM mode and
+which neighbors are available. The decoder sends a start once every sample
+that the component reads has been written back through the reconstruction
+ports. The block then
+
+1. fetches the neighbor samples and derives slope and offset (the parameter
+   pass, about 20 cycles),
+2. streams the co-located luma through the linear-model lanes at luma
+   resolution, downsamples to chroma, fuses with the conventional prediction
+   and filters the edges (the lane pass, W x H / 4 cycles for W of 8 or more),
+3. sends the predicted samples on ``pred_*``, 8 per beat.
+
+The parameter pass of the next start runs during the lane pass of the current
+one, and the lanes see no gap between passes. A 32x32 Cb and Cr pair occupies
+the lanes for 2 x 256 = 512 cycles. An 8K picture (7680 x 4320 luma) holds
+8,100 such pairs, so 8K120 needs 972,000 pairs a second, or 498 M cycles at 512
+cycles a pair, which is 34% of the clock. The rest covers blocks smaller than
+32x32, whose parameter pass of about 20 cycles is longer than their lane pass,
+and the gaps of a decoder that cannot issue starts back to back.
+
+
+Samples, words and buffers
+--------------------------
+
+Samples are 10 bits, sample 0 in the low bits of a bus. A buffer word holds 16
+samples of one row (160 bits). Every buffer is addressed by position modulo
+the CTU, and each bank has one port that either reads or writes in a cycle.
+
+.. list-table:: Banks
+   :header-rows: 1
+
+   * - Bank
+     - Contents
+     - Word (row, segment) to bank and address
+   * - ctu_luma 0 to 3
+     - current CTU luma, 128 rows x 8 segments
+     - bank = 2 x row[0] + segment[0], address = {row[6:1], segment[2:1]}
+   * - ctu_cb, ctu_cr
+     - current CTU chroma, 64 rows x 4 segments
+     - address = {row[5:0], segment[1:0]}
+   * - line_luma 0 and 1
+     - bottom luma row of the CTU row above, 512 segments
+     - bank = segment[0], address = segment[8:1]
+   * - line_cb, line_cr
+     - bottom chroma rows of the CTU row above, 256 segments
+     - address = segment[7:0]
+
+Rows 2y and 2y+1 of one luma segment column therefore lie in two banks, and so
+do neighboring segments. Each bank is a 256x128 macro (bits 0 to 127) and a
+256x32 macro (bits 128 to 159) that share address, enable and write enable.
+Read data appears on the cycle after the read and is registered in that cycle.
+The macros have no write mask, so a partial write is a read-modify-write.
+
+The left-column store holds, in flip-flops, the right column of the CTU to the
+left: luma column 127 (128 samples) and Cb and Cr column 63 (64 samples each).
+It has two sets, selected by the parity of the CTU column that wrote them. The
+write-back of CTU k writes set k mod 2, while the blocks of CTU k+1 read set
+(k mod 2) for their left neighbors, so a CTU's own right column never replaces
+the column its left-edge blocks still need.
+
+
+Commands
+--------
+
+``cmd_data`` carries one command per accepted beat. Bits not listed must be
+zero and are ignored.
+
+.. list-table:: Command fields
+   :header-rows: 1
+
+   * - Bits
+     - START (opcode 01)
+     - CTU_END (opcode 10)
+   * - 63:62
+     - opcode 01
+     - opcode 10
+   * - 61
+     - component: 0 Cb, 1 Cr
+     -
+   * - 60:59
+     - mode: 0 TSCPM, 1 TSCPM_L, 2 TSCPM_T (3 is taken as 0)
+     -
+   * - 58
+     - top neighbors available
+     -
+   * - 57
+     - left neighbors available
+     -
+   * - 56:54
+     - log2(W) - 2, 0 to 4 (5 to 7 are taken as 4)
+     - 61:56 CTU column, 0 to 63
+   * - 53:51
+     - log2(H) - 2, 0 to 4 (5 to 7 are taken as 4)
+     -
+   * - 50:39
+     - x, chroma column of the block in the picture, 0 to 4095
+     -
+   * - 38:33
+     - y, chroma row of the block in its CTU, 0 to 63
+     -
+
+Opcode 00 is a no-operation, and opcode 11 is a no-operation that sets the
+reserved-command bit of STATUS. The decoder must keep a block inside its CTU
+(x mod 64 + W <= 64, y + H <= 64), x a multiple of 8 for W of 8 or more and of
+4 for W = 4, and y a multiple of 4. A start whose block reaches past the
+picture width register (2x + 2W above the width) sets the width-error bit of
+STATUS and is predicted as usual.
+
+CTU_END k is sent after the last start and the last reconstruction beat of CTU
+column k. It copies luma row 127 and Cb and Cr row 63 of the CTU buffers into
+the line buffers at the CTU's columns, after every earlier start has fetched
+its neighbors. Until the copy is done, a reconstruction beat of another CTU to
+luma row 127 or chroma row 63 is held (see ordering). The decoder must never
+make a CTU_END wait for the acceptance of a beat of a later CTU.
+
+
+Registers
+---------
+
+The register port runs on ``reg_clk``. The registers are listed in the
+interface document. CONTROL holds the fusion enable (bit 0) and the IPF enable
+(bit 1), and PIC_WIDTH the picture width in luma samples. Both reach the core
+through the configuration crossing, and a write is acknowledged only once the
+core holds the new value. Every start latches the core's copy when it is
+accepted, so a block in flight keeps its configuration. STATUS comes back
+from the core through the status crossing and lags it by a few cycles.
+
+
+Prediction arithmetic
+---------------------
+
+In this section x and y are the block's chroma position, W and H its chroma
+size, and i and j a sample's chroma column and row inside the block. The luma
+block is 2W x 2H at luma position (2x, 2y). Integer division never occurs.
+``>>`` on a signed value is an arithmetic shift (floor), and clip(v) limits v
+to 0..1023.
+
+Neighbor samples
+~~~~~~~~~~~~~~~~
+
+The top luma row Lt is the luma row directly above the luma block (row 2y - 1),
+and the left luma column Ll is the luma column directly left of it (column
+2x - 1). The top chroma row Ct and the left chroma column Cl of the started
+component are the chroma row above and the column to the left. At the CTU's
+top edge (y = 0) Lt and Ct come from the line buffers, and at its left edge
+(x mod 64 = 0) Ll and Cl come from the left-column store.
+
+A top pair at chroma offset p and a left pair at chroma offset q are::
+
+    Y_top(p)  = (Lt[2x + 2p] + Lt[2x + 2p + 1] + 1) >> 1,    C_top(p)  = Ct[x + p]
+    Y_left(q) = (Ll[2y + 2q] + Ll[2y + 2q + 1] + 1) >> 1,    C_left(q) = Cl[y + q]
+
+The standard downsamples a neighbor from two luma rows except at the CTU's top
+edge, where it allows the one row that the line buffer holds. We take the
+adjacent row and column everywhere, so every fetch reads one luma row and one
+luma column and the left-column store needs only column 127.
+
+Selection of four pairs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With T = top available and L = left available:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Available
+     - Pairs 0 to 3
+   * - TSCPM
+     - T and L
+     - top W/4, top 3W/4, left H/4, left 3H/4
+   * - TSCPM
+     - T only
+     - top s(0..3, W)
+   * - TSCPM
+     - L only
+     - left s(0..3, H)
+   * - TSCPM_T
+     - T
+     - top s(0..3, W)
+   * - TSCPM_L
+     - L
+     - left s(0..3, H)
+   * - any other case
+     -
+     - none: slope 0, shift 0, offset 512
+
+where s(n, N) = ((2n + 1) x N) >> 3, so a 4-wide block takes offsets 0, 1, 2
+and 3 and an 8-wide block 1, 3, 5 and 7.
+
+Slope and offset
+~~~~~~~~~~~~~~~~
+
+The four pairs (Y, C) pass a sorting network on Y of five compare-exchange
+steps, (0,2), (1,3), (0,1), (2,3), (1,2), each exchanging when the first Y is
+strictly greater, which gives s0 to s3. Then::
+
+    x_min = (s0.Y + s1.Y + 1) >> 1        y_min = (s0.C + s1.C + 1) >> 1
+    x_max = (s2.Y + s3.Y + 1) >> 1        y_max = (s2.C + s3.C + 1) >> 1
+    diff  = x_max - x_min                 (0..1023)
+    dy    = y_max - y_min                 (-1023..1023)
+
+If diff is 0, slope a = 0, shift k = 0 and offset b = y_min. Otherwise::
+
+    n = floor(log2(diff))                 (0..9)
+    m = ((diff << 4) >> n) & 15
+    a = dy x RECIP[m]                     (19 bits, signed)
+    k = n + 8                             (8..17)
+    b = y_min - ((a x x_min) >> k)        (22 bits, signed)
+
+RECIP[m] is round(4096 / (16 + m)):
+
+.. list-table:: Reciprocal table
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - RECIP
+     - 256
+     - 241
+     - 228
+     - 216
+     - 205
+     - 195
+     - 186
+     - 178
+     - 171
+     - 164
+     - 158
+     - 152
+     - 146
+     - 141
+     - 137
+     - 132
+
+a / 2^k approximates dy / diff to within about 3%, the mantissa of diff being
+cut to four bits. For example pairs with x_min = 100, x_max = 300, y_min = 400
+and y_max = 500 give diff = 200, n = 7, m = 9, a = 100 x 164 = 16,400, k = 15,
+b = 400 - (1,640,000 >> 15) = 400 - 50 = 350, and a luma sample of 200 then
+predicts (16,400 x 200 >> 15) + 350 = 100 + 350 = 450.
+
+Linear model
+~~~~~~~~~~~~
+
+Every co-located luma sample Y of the luma block gives::
+
+    P_L = clip(((a x Y) >> k) + b)
+
+Downsampling
+~~~~~~~~~~~~
+
+The chroma-resolution value of sample (i, j) is::
+
+    P(i, j) = (P_L[2i-1, 2j] + 2 P_L[2i, 2j] + P_L[2i+1, 2j]
+             + P_L[2i-1, 2j+1] + 2 P_L[2i, 2j+1] + P_L[2i+1, 2j+1] + 4) >> 3     for i > 0
+    P(0, j) = (P_L[0, 2j] + P_L[0, 2j+1] + 1) >> 1
+
+where P_L[u, v] is at luma column u and row v of the luma block.
+
+Fusion
+~~~~~~
+
+With the conventional prediction Cv(i, j) and the fusion enable set::
+
+    F(i, j) = (w x P(i, j) + (8 - w) x Cv(i, j) + 4) >> 3
+
+d is min(i, j) in TSCPM, i in TSCPM_L and j in TSCPM_T, and w is 2 for d = 0,
+3 for d = 1, 4 for d of 2 or 3, 5 for d of 4 to 7 and 6 beyond. The weight of
+the linear model grows away from the edges that the conventional predictor
+reads. With the fusion enable clear, F = P, and the conventional beats are
+still taken.
+
+Intra prediction filter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the IPF enable set::
+
+    wt  = 16 for j = 0, 8 for j = 1, else 0     (0 if top neighbors are not available)
+    wl  = 16 for i = 0, 8 for i = 1, else 0     (0 if left neighbors are not available)
+    out = (F x (64 - wt - wl) + Ct[x + i] x wt + Cl[y + j] x wl + 32) >> 6
+
+With the IPF enable clear, out = F. The result never leaves 0..1023, since the
+weights add up to 64.
+
+Output order
+~~~~~~~~~~~~
+
+Predictions leave in raster order, 8 samples a beat. For W of 8 or more, beat
+n of row j holds samples i = 8n to 8n + 7. For W = 4 a beat holds two rows:
+row 2n in sample slots 0 to 3 and row 2n + 1 in slots 4 to 7. ``pred_comp`` is
+the component and ``pred_last`` marks the last beat of the block. The k-th
+conventional beat accepted after reset is fused with the k-th output beat, and
+the conventional beats follow the same order and packing.
+
+
+Ordering rules
+--------------
+
+Every rule below is visible at the ports and is tested by the testbench.
+
+1. A reconstruction beat accepted before a start is visible to that start's
+   reads. The start's first read waits until every beat accepted before it is
+   in its bank.
+2. A beat accepted after a start is not visible to it. While an accepted start
+   still needs a word that the beat writes, the beat is held, and the port's
+   ready falls once its skid buffer is full. The words that a start needs are
+   its co-located luma (released when its lane pass has read them), its
+   neighbor luma and chroma and its IPF references (released when its
+   neighbor fetch ends), compared in CTU-modulo rows and segments, and the
+   left-column store set that it reads.
+3. Two writes to one word take effect in acceptance order. Half-word chroma
+   beats and partial beats of one word that arrive back to back are merged
+   into one write, and any other partial write is a read-modify-write of that
+   word, done before a later beat to the same word.
+4. A beat of a CTU other than the one that last wrote luma row 127 or chroma
+   row 63 is held if it writes either of those rows, until that CTU's CTU_END
+   has copied them.
+5. A start whose co-located luma was never written is a protocol error. The
+   block predicts from what the buffer holds at those positions (the last
+   CTU's samples, or zeros after power-up and reset), sends exactly the
+   block's beats and does not stall.
+
+A rule of the decoder, not the block: it must never make a start or a
+CTU_END wait for the acceptance of a reconstruction beat that comes after it
+in decoding order, because such a beat can be held until the start has run.
+
+
+Clocks and resets
+-----------------
+
+``clk`` runs the whole datapath. ``reg_clk`` (100 MHz) runs only the register
+port, asynchronous to ``clk``. In shift mode both clocks run at 100 MHz and
+``scan_en`` is high.
+
+Each reset is asynchronous at its pin, passes a two-flop synchronizer into its
+own clock and is applied synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. rst_n and reg_rst_n must stay low for at least four
+reg_clk periods (40 ns) with both clocks running, so that both halves of each
+crossing see every reset. Every clock gate's enable is ORed with its domain's
+synchronized reset, so that gated registers see the edges that reset them.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - Clears the datapath, the command queue, every buffer pointer, the
+       left-column store's bookkeeping, the output stage and STATUS. Holds
+       cmd_ready, rec_luma_ready, rec_chroma_ready and conv_ready low and
+       pred_valid low for its whole duration and the synchronizer's two
+       cycles after release. Keeps the registers and the core's copy of them.
+       The contents of the banks and of the left-column store are kept, but
+       beats that were accepted and not yet written into their bank are lost,
+       and a start in flight sends no further beats. The decoder writes again
+       every sample that its next starts read.
+   * - reg_rst_n alone
+     - Returns CONTROL and PIC_WIDTH to their defaults, holds reg_ack low, and
+       resets the core's copy to the same defaults. A block in flight keeps the
+       configuration it latched at its start, and the next start takes the
+       defaults.
+
+Two crossings exist. The configuration (CONTROL and PIC_WIDTH, 16 bits) is held
+in reg_clk registers, and a send toggle passes a two-flop synchronizer into
+clk. The core loads its copy when it sees the toggle change and returns an
+acknowledge toggle through another synchronizer, and the register write is
+acknowledged when the two toggles agree. STATUS goes the other way by the same
+scheme. The receiving half of each crossing (the copy, the synchronizer of the
+send toggle and the acknowledge toggle) is reset by the sending side's reset,
+synchronized into the receiving clock, so both halves restart matched after a
+reset of either side alone. No other signal crosses.
+
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Register port
+     - ccp_regs
+     - registers, four-phase handshake, both crossings
+   * - Block sequencer
+     - ccp_seq
+     - command queue, parameter and lane pass control, lane read schedule,
+       region holds, bank arbitration
+   * - Write-back
+     - ccp_writeback
+     - reconstruction skid buffers, merge register and read-modify-write,
+       left-column store, line-buffer copy
+   * - Neighbor unit
+     - ccp_neighbor
+     - neighbor fetch, neighbor luma averaging, selection of four pairs, IPF
+       reference fetch
+   * - Parameter unit
+     - ccp_param
+     - sort, averages, reciprocal table, slope and offset
+   * - Linear-model array
+     - ccp_lane_array, ccp_lane
+     - LANES lanes of multiply, shift, offset and clip, with the double-buffered
+       slope and offset
+   * - Downsampler
+     - ccp_downsample
+     - 6-tap and 2-tap filters to chroma resolution and beat packing
+   * - Fusion unit
+     - ccp_fusion
+     - conventional beat buffer and weighted blend
+   * - Intra prediction filter
+     - ccp_ipf
+     - reference store and edge filter
+   * - Output stage
+     - ccp_output
+     - pred_* register and skid buffer
+   * - Wrappers
+     - ccp_sram_bank, ccp_clock_gate, ccp_sync
+     - macro pair, ICG cell, synchronizer
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Every stage is sized to about 470 ps of derated logic and wire at SS (425 ps
+before the 1.10 derate), which is the 689.6 ps period less 21 ps of setup
+uncertainty, 75 ps of clock to Q, 30 ps of setup, 60 ps of skew and 34 ps that
+the clock derates take on the unshared part of the tree. Multipliers are split
+over two stages, and the reciprocal table is registered on both sides.
+
+.. list-table:: From an accepted start to the first beat of row 0
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - command register and decode
+     - 1
+   * - neighbor fetch, up to four words from one bank, registered
+     - 6
+   * - neighbor averaging and selection
+     - 2
+   * - sort of four luma values
+     - 2
+   * - averages and differences
+     - 1
+   * - reciprocal table
+     - 2
+   * - slope multiply and normalization
+     - 2
+   * - offset multiply and subtraction
+     - 2
+   * - broadcast register at the lanes
+     - 1
+   * - lane multiply, shift, offset, clip
+     - 3
+   * - downsampler (second row one cycle later)
+     - 3
+   * - fusion
+     - 3
+   * - IPF
+     - 2
+   * - output register
+     - 1
+   * - total (34 allowed)
+     - 31
+
+The first luma rows are read while the parameters are derived, so that they
+reach the lanes with the broadcast register. The left IPF reference column is
+fetched one word a cycle after the parameter words and stays ahead of the
+rows that need it.
+
+Lane pass
+~~~~~~~~~
+
+The sequencer reads one 16-sample luma word a cycle, rows 2j and 2j+1 of one
+segment column in turn, segments left to right, so that the downsampler
+receives a row pair of one segment in two cycles and produces 8 chroma samples
+every second cycle. A 4-wide block reads a half segment for each of four luma
+rows and gives one beat of two chroma rows every four cycles. Read data is
+registered at the bank, selected and registered again in front of the lanes,
+and everything from there to the output register advances on one enable,
+which falls when the output skid buffer is full or a beat reaches the fusion
+unit without a conventional beat. LANES lanes take a word in 16 / LANES
+cycles, and the read schedule waits for them.
+
+Write-back
+~~~~~~~~~~
+
+Each reconstruction port has a skid buffer and a merge register of one word
+with a valid bit per sample. A beat that continues the word in the merge
+register is merged into it. When the next beat is for another word, or none
+is waiting, the merge register is written: directly if every sample is valid,
+else by reading the word, merging and writing it. Bank priority is lane read,
+then neighbor read, then write-back, so write-back is slowed only in the
+cycles in which its bank is read.

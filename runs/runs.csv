@@ -1,0 +1,11 @@
+run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc_count,area_um2,record
+place-1,floorplan (stopped),,,,,,,place-1.rst
+place-2,place,-501.0,-43026.4,-13.7,,,,place-2.rst
+place-3,place,-47.0,-12446.5,-13.0,,,30280,place-3.rst
+place-4,place,-39.7,-3437.0,-12.2,,,30337,place-4.rst
+cts-1,cts,-94.4,-28844.4,1.0,,,30552,cts-1.rst
+route-1,route,-89.2,-39016.1,1.6,5124,8,31373,route-1.rst
+place-5,final,-44.8,-16969.3,3.9,5078,0,31424,place-5.rst
+final-2,final,-66.3,-27720.9,1.0,6069,0,31572,place-6.rst
+place-6,place,-32.3,-3778.3,-11.2,,,30423,place-6.rst
+place-7,gds,-82.9,-19544.1,0.2,4683,0,31457,place-7.rst

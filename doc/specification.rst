@@ -142,10 +142,19 @@ STATUS and is predicted as usual.
 
 CTU_END k is sent after the last start and the last reconstruction beat of CTU
 column k. It copies luma row 127 and Cb and Cr row 63 of the CTU buffers into
-the line buffers at the CTU's columns, after every earlier start has fetched
-its neighbors. Until the copy is done, a reconstruction beat of another CTU to
-luma row 127 or chroma row 63 is held (see ordering). The decoder must never
-make a CTU_END wait for the acceptance of a beat of a later CTU.
+the line buffers at the CTU's columns, in command order, once every earlier
+start has fetched its neighbors and every beat accepted before it is in its
+bank. Until the copy is done, a reconstruction beat of another CTU to luma row
+127 or chroma row 63 is held (see ordering), and such a beat at the head of
+its port does not delay the copy.
+
+A start accepted after such a held beat waits for it, and CTU_END is not
+carried out ahead of earlier commands. The decoder must therefore issue no
+start of CTU k+1 between the acceptance of a bottom-row beat of CTU k+1 and
+the acceptance of CTU_END k, or the block stops. A 128x128 CU, or any block
+of CTU k+1 whose luma reaches row 127 before CTU k is closed, is the case to
+watch. The decoder must never make a CTU_END wait for the acceptance of a
+beat of a later CTU.
 
 
 Registers
@@ -217,7 +226,7 @@ With T = top available and L = left available:
      - left s(0..3, H)
    * - any other case
      -
-     - none: slope 0, shift 0, offset 512
+     - none: slope 0, offset 512
 
 where s(n, N) = ((2n + 1) x N) >> 3, so a 4-wide block takes offsets 0, 1, 2
 and 3 and an 8-wide block 1, 3, 5 and 7.
@@ -234,7 +243,8 @@ strictly greater, which gives s0 to s3. Then::
     diff  = x_max - x_min                 (0..1023)
     dy    = y_max - y_min                 (-1023..1023)
 
-If diff is 0, slope a = 0, shift k = 0 and offset b = y_min. Otherwise::
+If diff is 0, slope a = 0 and offset b = y_min, and the shift plays no
+part. Otherwise::
 
     n = floor(log2(diff))                 (0..9)
     m = ((diff << 4) >> n) & 15
@@ -347,9 +357,9 @@ Ordering rules
 
 Every rule below is visible at the ports and is tested by the testbench.
 
-1. A reconstruction beat accepted before a start is visible to that start's
-   reads. The start's first read waits until every beat accepted before it is
-   in its bank.
+1. A reconstruction beat accepted before a start, or in the same cycle, is
+   visible to that start's reads. The start's first read waits until every
+   beat accepted before it is in its bank.
 2. A beat accepted after a start is not visible to it. While an accepted start
    still needs a word that the beat writes, the beat is held, and the port's
    ready falls once its skid buffer is full. The words that a start needs are
@@ -363,10 +373,12 @@ Every rule below is visible at the ports and is tested by the testbench.
    word, done before a later beat to the same word.
 4. A beat of a CTU other than the one that last wrote luma row 127 or chroma
    row 63 is held if it writes either of those rows, until that CTU's CTU_END
-   has copied them.
+   has copied them. CTUs are told apart by their column, so in a picture one
+   CTU wide the decoder must send CTU_END before any beat to those rows of the
+   next CTU.
 5. A start whose co-located luma was never written is a protocol error. The
-   block predicts from what the buffer holds at those positions (the last
-   CTU's samples, or zeros after power-up and reset), sends exactly the
+   block predicts from what the buffer holds at those positions (an earlier
+   CTU's samples, or unknown values after power-up), sends exactly the
    block's beats and does not stall.
 
 A rule of the decoder, not the block: it must never make a start or a
@@ -395,10 +407,10 @@ synchronized reset, so that gated registers see the edges that reset them.
      - Effect
    * - rst_n alone
      - Clears the datapath, the command queue, every buffer pointer, the
-       left-column store's bookkeeping, the output stage and STATUS. Holds
-       cmd_ready, rec_luma_ready, rec_chroma_ready and conv_ready low and
-       pred_valid low for its whole duration and the synchronizer's two
-       cycles after release. Keeps the registers and the core's copy of them.
+       bottom-row owner, the output stage and STATUS. Holds cmd_ready,
+       rec_luma_ready, rec_chroma_ready, conv_ready and pred_valid low from
+       the third clk edge after the pin falls to the second edge after it
+       rises, the synchronizer's delay at both ends. Keeps the registers and the core's copy of them.
        The contents of the banks and of the left-column store are kept, but
        beats that were accepted and not yet written into their bank are lost,
        and a start in flight sends no further beats. The decoder writes again
@@ -539,8 +551,10 @@ Write-back
 
 Each reconstruction port has a skid buffer and a merge register of one word
 with a valid bit per sample. A beat that continues the word in the merge
-register is merged into it. When the next beat is for another word, or none
-is waiting, the merge register is written: directly if every sample is valid,
-else by reading the word, merging and writing it. Bank priority is lane read,
+register is merged into it. When the next beat is for another word the merge
+register is written: directly if every sample is valid, else by reading the
+word, merging and writing it. A partial word with no beat waiting is kept for
+up to three cycles before its read-modify-write, so that half-word beats that
+come every second cycle still merge. Bank priority is lane read,
 then neighbor read, then write-back, so write-back is slowed only in the
 cycles in which its bank is read.

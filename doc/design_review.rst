@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by working concrete cases
+through it: ordinary operation (O), limits, errors and mode changes (L), and
+budgets (B). A second round of cases (S) came from a reading of the plan and
+the requirements after the first. Every finding below was worked against the
+plan, and the plan now carries the fix. The last column names the testbench
+run (``+test=NAME``) or the flow run that covers the case. Where the cover is
+not built yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - serious
+     - With CTU buffers addressed modulo the CTU, the next CTU's write-back
+       (or a 128x128 CU's own) replaces column 127 of the CTU to the left
+       before the left-edge blocks read it, and a CTU's bottom-row copy
+       replaces the row that the blocks below still need.
+     - Left-column store in flip-flops, two sets by CTU parity. Line buffers
+       are filled only by CTU_END. The arithmetic reads no above-left
+       sample, so no corner is kept.
+     - ``ctu_edges``
+   * - O2
+     - serious
+     - With one start per block, block n+1 waits for block n's Cr
+       reconstruction, and a 32x32 pair takes 542 cycles.
+     - One start per component. The Cb parameters of n+1 are derived during
+       n's Cr pass.
+     - ``workload`` (pair32_cycles)
+   * - O3
+     - serious
+     - The last beat of a block and the next start in consecutive cycles: the
+       start's reads outrank the pending read-modify-write and return the
+       stale word. Two half-word beats to one word in consecutive cycles
+       lose the first.
+     - A start's first read waits until every beat accepted before it is in
+       its bank. Beats to one word are merged or serialized.
+     - ``ordering``
+   * - O4
+     - moderate
+     - The kit's SRAM simulation model ORs each write into the word.
+     - The project's replace-on-write model is named as the macro model.
+     - ``workload`` across two CTUs, and the model's own test
+   * - O5
+     - moderate
+     - The latency table counted 3 cycles for a neighbor fetch of up to four
+       words from one bank.
+     - Fetch counted as 6 (total 31 of 34). The latency run reports the first
+       and the last beat of row 0.
+     - ``latency`` (latency_cycles)
+   * - L1
+     - serious
+     - Every chroma beat is half a word. Written blind it erases the other
+       half, and serialized read-modify-writes need 768 cycles a pair.
+     - Merge register with a valid bit per sample, forwarded to nothing and
+       written before any later read of the word.
+     - ``ordering``, ``workload``
+   * - L2
+     - serious
+     - A queued start's neighbors are overwritten by the next block's luma
+       before its fetch runs.
+     - Beats accepted after a start are held by a region compare while the
+       start still needs the word.
+     - ``early_writeback``
+   * - L3
+     - serious
+     - A reset of one side of the toggle crossing after an even number of
+       writes leaves the core on a stale configuration.
+     - The receiving half is reset by the sending side's synchronized reset.
+     - ``reset_core``, ``reset_reg``
+   * - L4
+     - moderate
+     - scan_en held in both modes leaves the scan enable tree untimed, and
+       scan_out had no output delay in func.
+     - scan_en held only in func, scan ports constrained in both modes.
+     - early sign-off in both modes
+   * - L5
+     - moderate
+     - A reset while the stage clock gates are closed never reaches the gated
+       registers.
+     - Every clock gate's enable is ORed with the domain's reset.
+     - ``reset_stalled``, four-state reset run
+   * - B1
+     - serious
+     - The east region cannot hold the datapath with a channel per macro
+       pin edge.
+     - 256x32 macros stacked two high, pin edges paired across four shared
+       channels, the region table with measured areas, each region at or
+       under 70%.
+     - floorplan check after global placement
+   * - B2
+     - serious
+     - The 564 ps stage budget left out skew and clock derate.
+     - Stage budget of about 470 ps derated (425 ps of logic).
+     - trial synthesis and placed timing
+   * - B3
+     - moderate
+     - Hold at 1,800 SRAM inputs costs thousands of buffers if the SRAM clock
+       pins are balanced or late.
+     - SRAM clock pins 30 to 40 ps ahead of their registers.
+     - not built yet (clock tree)
+   * - B4
+     - moderate
+     - Over the macros only M6 runs east-west, and 800 read bits a tier
+       leave too few tracks.
+     - Read muxes in the channels, so one lane bus and one neighbor bus cross
+       the macros.
+     - not built yet (global route)
+   * - B5
+     - moderate
+     - IR drop fed at single points reaches 2.9 to 4.5%.
+     - Bumps at a 50 um pitch per rail, each fed over its 16 um pad.
+     - not built yet (sign-off IR)
+   * - S1
+     - serious
+     - A 128x128 CU must be written back whole before its start, so its own
+       column 127 replaces the previous CTU's column in a single-set store,
+       and a 64x64 top-right CU does the same to the bottom-left CU's left
+       neighbors.
+     - Two store sets by CTU parity (as in O1). Beats that would overwrite
+       a set that an accepted start still reads are held.
+     - ``ctu_edges``
+   * - S2
+     - serious
+     - No command marks the end of a CTU, so nothing triggers the copy to the
+       line buffers, and the next CTU's row 127 replaces the bottom row first.
+     - CTU_END command. The copy runs after every earlier start has fetched,
+       and a later CTU's beats to the bottom rows are held until it is done.
+     - ``line_copy``
+   * - S3
+     - moderate
+     - A reset pulse shorter than a reg_clk period resets only the clk half
+       of a crossing.
+     - Minimum low time of four reg_clk periods with both clocks running,
+       in the interface document. Tested at that minimum.
+     - ``reset_core``, ``reset_reg``

@@ -83,8 +83,9 @@ module ccp_output (
   assign output_full = entry_valid[3];
   assign pred_valid  = entry_valid[0] & ~core_reset;
   assign pred_data   = entry[0][79:0];
-  assign pred_comp   = entry[0][80];
-  assign pred_last   = entry[0][81];
+  // held low without a beat, so that no control output is unknown after reset
+  assign pred_comp   = entry[0][80] & entry_valid[0];
+  assign pred_last   = entry[0][81] & entry_valid[0];
 
   // the pipeline stops before the queue overflows
   assert property (@(posedge clk) disable iff (core_reset) push |-> ~entry_valid[3]);

@@ -1,7 +1,8 @@
-// Block sequencer. Commands enter an in-order queue of four entries; a start is sent to the
-// neighbor unit once every beat accepted before it is in its bank and its reference slot is
-// free, and a CTU_END goes to the write-back's copy once the neighbor unit is idle. Fetched
-// starts then read their co-located luma in lane order into a four-word FIFO, with the highest
+// Block sequencer. Starts enter an in-order queue of four entries and are sent to the neighbor
+// unit once every beat accepted before them is in their banks and their reference slot is free.
+// CTU_ENDs wait in two slots of their own and start the write-back's copy without waiting for
+// earlier starts, except those that read the line-buffer words of the same CTU column. Fetched
+// starts read their co-located luma in lane order into a four-word FIFO, with the highest
 // priority on their banks. Until an entry releases its regions, the write-back head beats that
 // overlap them and were accepted after it are held.
 module ccp_seq
@@ -85,6 +86,7 @@ module ccp_seq
   // command decode
   logic [1:0]  command_opcode;
   logic        command_push;
+  logic        command_end;
   logic        command_start;
   logic [1:0]  command_mode;
   logic [2:0]  command_log2_width;
@@ -92,21 +94,23 @@ module ccp_seq
   logic [11:0] command_x;
   logic [5:0]  command_y;
   logic [5:0]  command_ctu;
-  logic        pin_push;
+  logic        pin_start;
+  logic        pin_end;
 
   assign command_opcode = command[63:62];
   assign command_start = command_opcode == OP_START;
-  assign command_push = command_valid & (command_start | (command_opcode == OP_CTU_END));
+  assign command_push = command_valid & command_start;
+  assign command_end = command_valid & (command_opcode == OP_CTU_END);
   assign command_mode = (command[60:59] == 2'd3) ? MODE_LT : command[60:59];
   assign command_log2_width = command[56] ? 3'd4 : command[56:54];
   assign command_log2_height = command[53] ? 3'd4 : command[53:51];
   assign command_x = command[50:39];
   assign command_y = command[38:33];
   assign command_ctu = command[61:56];
-  assign pin_push = cmd_valid & command_ready & (cmd_data[63] ^ cmd_data[62]);
+  assign pin_start = cmd_valid & command_ready & ~cmd_data[63] & cmd_data[62];
+  assign pin_end = cmd_valid & command_ready & cmd_data[63] & ~cmd_data[62];
 
   // queue entries, command fields
-  logic               entry_start [ENTRIES];
   logic               entry_comp [ENTRIES];
   logic [1:0]         entry_mode [ENTRIES];
   logic               entry_top [ENTRIES];
@@ -115,7 +119,6 @@ module ccp_seq
   logic [2:0]         entry_log2_height [ENTRIES];
   logic [11:0]        entry_x [ENTRIES];
   logic [5:0]         entry_y [ENTRIES];
-  logic [5:0]         entry_ctu [ENTRIES];
   logic               entry_slot [ENTRIES];
   logic               entry_fusion_en [ENTRIES];
   logic               entry_ipf_en [ENTRIES];
@@ -188,7 +191,7 @@ module ccp_seq
     if (core_reset) begin
       width_check <= 1'b0;
     end else begin
-      width_check <= command_push & command_start;
+      width_check <= command_push;
     end
   end
 
@@ -201,7 +204,6 @@ module ccp_seq
   // entry writes, with the write-back counts of this cycle
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        entry_clk;
-    logic        start;
     logic        comp;
     logic [1:0]  mode;
     logic        top;
@@ -210,7 +212,6 @@ module ccp_seq
     logic [2:0]  log2_height;
     logic [11:0] x;
     logic [5:0]  y;
-    logic [5:0]  ctu;
     logic        slot;
     logic        fusion_en;
     logic        ipf_en;
@@ -232,7 +233,6 @@ module ccp_seq
     );
 
     always_ff @(posedge entry_clk) begin
-      start <= command_start;
       comp <= command[61];
       mode <= command_mode;
       top <= command[58];
@@ -241,7 +241,6 @@ module ccp_seq
       log2_height <= command_log2_height;
       x <= command_x;
       y <= command_y;
-      ctu <= command_ctu;
       slot <= slot_next;
       fusion_en <= cfg_fusion_en;
       ipf_en <= cfg_ipf_en;
@@ -256,7 +255,6 @@ module ccp_seq
       log2_words <= command_log2_words;
     end
 
-    assign entry_start[i] = start;
     assign entry_comp[i] = comp;
     assign entry_mode[i] = mode;
     assign entry_top[i] = top;
@@ -265,7 +263,6 @@ module ccp_seq
     assign entry_log2_height[i] = log2_height;
     assign entry_x[i] = x;
     assign entry_y[i] = y;
-    assign entry_ctu[i] = ctu;
     assign entry_slot[i] = slot;
     assign entry_fusion_en[i] = fusion_en;
     assign entry_ipf_en[i] = ipf_en;
@@ -305,46 +302,115 @@ module ccp_seq
     assign chroma_after_now[i] = entry_chroma_after[i] | (wb_chroma_head_index == entry_chroma_count[i]);
   end
 
-  // fetch and copy dispatch, in queue order; a command may go in the cycle it enters the queue
+  // start dispatch, in queue order; a start may go in the cycle it enters the queue
   logic       fetch_new;
-  logic       fetch_start;
   logic       fetch_slot;
   logic       fetch_luma_drained;
   logic       fetch_chroma_drained;
   logic       fetch_candidate;
-  logic       copy_candidate;
-  logic       luma_owner_wait;
-  logic       chroma_owner_wait;
+  logic       fetch_after_end;
   logic       fetch_fire;
-  logic       copy_fire;
-  logic       dispatch;
+  logic [3:0] start_count;
+  logic [3:0] fetch_count;
+  logic       fetch_top_edge;
+
+  // CTU_END slots, served oldest first
+  logic [1:0]         end_valid;
+  logic [5:0]         end_ctu [2];
+  logic [3:0]         end_start_count [2];
+  logic [7:0]         end_luma_count [2];
+  logic [7:0]         end_chroma_count [2];
+  logic [ENTRIES-1:0] end_line_wait [2];
+  logic [1:0]         end_luma_drained;
+  logic [1:0]         end_chroma_drained;
+  logic               end_write;
+  logic               end_read;
+  logic [1:0]         end_count;
+  logic [ENTRIES-1:0] line_readers;
+  logic [ENTRIES-1:0] fetch_finished;
+  logic               neighbor_clear;
+  logic               luma_owner_wait;
+  logic               chroma_owner_wait;
+  logic               copy_fire;
 
   assign fetch_new = command_push & pointers_equal;
-  assign fetch_start = fetch_new ? command_start : entry_start[fetch_pointer];
   assign fetch_slot = fetch_new ? slot_next : entry_slot[fetch_pointer];
 
   // a queued entry goes by its registered drain flags, a cycle after the drain ends
   assign fetch_luma_drained = fetch_new ? luma_all_stored : entry_luma_drained[fetch_pointer];
   assign fetch_chroma_drained = fetch_new ? chroma_all_stored : entry_chroma_drained[fetch_pointer];
-  assign fetch_candidate = (fetch_new | (entry_valid[fetch_pointer] & ~entry_dispatched[fetch_pointer])) & fetch_start;
-  assign copy_candidate = (fetch_new | (entry_valid[fetch_pointer] & ~entry_dispatched[fetch_pointer])) & ~fetch_start;
-  assign copy_ctu = fetch_new ? command_ctu : entry_ctu[fetch_pointer];
+  assign fetch_candidate = fetch_new | (entry_valid[fetch_pointer] & ~entry_dispatched[fetch_pointer]);
+
+  // Starts fetch in order, so the next one is later than the oldest CTU_END once as many starts
+  // have been sent as were accepted before that CTU_END. It then waits for the copy.
+  assign fetch_after_end = end_valid[end_read] & (fetch_count == end_start_count[end_read]);
+  assign fetch_valid = fetch_candidate & fetch_luma_drained & fetch_chroma_drained & ~slot_busy[fetch_slot] & copy_ready & ~fetch_after_end & ~copy_valid;
+
+  // earlier starts that read the top row of the closing CTU from the line buffers
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_line_reader
+    assign fetch_finished[i] = fetch_done & (fetch_entry == i);
+    assign line_readers[i] = entry_valid[i] & ~entry_fetched[i] & ~fetch_finished[i] & (entry_y[i] == 6'd0) & entry_top[i] & (entry_x[i][11:6] == command_ctu);
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_end
+    logic       push;
+    logic [7:0] luma_margin;
+    logic [7:0] chroma_margin;
+
+    assign push = command_end & (end_write == s);
+    assign luma_margin = wb_luma_stored - end_luma_count[s];
+    assign chroma_margin = wb_chroma_stored - end_chroma_count[s];
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        end_ctu[s] <= command_ctu;
+        end_start_count[s] <= start_count;
+        end_luma_count[s] <= wb_luma_accepted;
+        end_chroma_count[s] <= wb_chroma_accepted;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        end_valid[s] <= 1'b0;
+        end_line_wait[s] <= '0;
+        end_luma_drained[s] <= 1'b0;
+        end_chroma_drained[s] <= 1'b0;
+      end else if (push) begin
+        end_valid[s] <= 1'b1;
+        end_line_wait[s] <= line_readers;
+        end_luma_drained[s] <= luma_all_stored;
+        end_chroma_drained[s] <= chroma_all_stored;
+      end else if (end_valid[s]) begin
+        if (copy_fire & (end_read == s)) begin
+          end_valid[s] <= 1'b0;
+        end
+        end_line_wait[s] <= end_line_wait[s] & ~fetch_finished;
+        end_luma_drained[s] <= end_luma_drained[s] | ~luma_margin[7];
+        end_chroma_drained[s] <= end_chroma_drained[s] | ~chroma_margin[7];
+      end
+    end
+  end
 
   // A bottom-row beat of the next CTU that waits for this copy holds back every later beat of
   // its port, so the copy is sent once the beats before that one are stored. The test is
-  // registered and dropped whenever the pointer moves.
+  // registered and dropped whenever the oldest slot changes.
+  assign copy_ctu = end_ctu[end_read];
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       luma_owner_wait <= 1'b0;
       chroma_owner_wait <= 1'b0;
     end else begin
-      luma_owner_wait <= ~dispatch & wb_luma_head_valid & (wb_luma_head_row == 7'd127) & (wb_luma_head_col[8:3] != copy_ctu) & (wb_luma_stored == wb_luma_head_index);
-      chroma_owner_wait <= ~dispatch & wb_chroma_head_valid & (wb_chroma_head_row == 6'd63) & (wb_chroma_head_col[8:3] != copy_ctu) & (wb_chroma_stored == wb_chroma_head_index);
+      luma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_luma_head_valid & (wb_luma_head_row == 7'd127) & (wb_luma_head_col[8:3] != copy_ctu) & (wb_luma_stored == wb_luma_head_index);
+      chroma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_chroma_head_valid & (wb_chroma_head_row == 6'd63) & (wb_chroma_head_col[8:3] != copy_ctu) & (wb_chroma_stored == wb_chroma_head_index);
     end
   end
 
-  assign fetch_valid = fetch_candidate & fetch_luma_drained & fetch_chroma_drained & ~slot_busy[fetch_slot] & copy_ready;
-  assign copy_valid = copy_candidate & (fetch_luma_drained | luma_owner_wait) & (fetch_chroma_drained | chroma_owner_wait) & fetch_ready;
+  // The copy writes the line banks in fixed cycles, so it overlaps only a fetch that reads none
+  // of them (y > 0). A fetch offered in the same cycle waits for the copy.
+  assign neighbor_clear = fetch_ready | ~fetch_top_edge;
+  assign copy_valid = end_valid[end_read] & ~(|end_line_wait[end_read]) & (end_luma_drained[end_read] | luma_owner_wait) & (end_chroma_drained[end_read] | chroma_owner_wait) & neighbor_clear;
 
   assign fetch_info.comp = fetch_new ? command[61] : entry_comp[fetch_pointer];
   assign fetch_info.mode = fetch_new ? command_mode : entry_mode[fetch_pointer];
@@ -358,7 +424,6 @@ module ccp_seq
 
   assign fetch_fire = fetch_valid & fetch_ready;
   assign copy_fire = copy_valid & copy_ready;
-  assign dispatch = fetch_fire | copy_fire;
 
   // lane read generator
   logic             generator_active;
@@ -382,7 +447,6 @@ module ccp_seq
   logic             lane_entry_ready;
   logic             lane_fetch_settled;
   logic [2:0]       fetch_age;
-  logic             lane_skip;
   logic [2:0]       lane_outstanding;
   logic             lane_pop;
   logic             read_stage1_valid;
@@ -400,10 +464,8 @@ module ccp_seq
 
   // A pass whose fetch was sent just now waits a few cycles, so that its lane reads, which go
   // first on the luma banks, do not delay the neighbor reads that its parameters wait for.
-  // The pointer can come round to the entry in progress when the three others are CTU_ENDs.
   assign lane_fetch_settled = (lane_pointer != fetch_entry) | fetch_age[2];
-  assign lane_entry_ready = entry_valid[lane_pointer] & entry_start[lane_pointer] & entry_dispatched[lane_pointer] & lane_fetch_settled & ~entry_lanes_done[lane_pointer] & ~(generator_active & (generator_entry == lane_pointer));
-  assign lane_skip = entry_valid[lane_pointer] & ~entry_start[lane_pointer] & ~entry_lanes_done[lane_pointer];
+  assign lane_entry_ready = entry_valid[lane_pointer] & entry_dispatched[lane_pointer] & lane_fetch_settled & ~entry_lanes_done[lane_pointer] & ~(generator_active & (generator_entry == lane_pointer));
   assign generator_load = lane_entry_ready & (~generator_active | (generator_issue & generator_last));
   assign lane_log2_width = entry_log2_width[lane_pointer][2] ? 2'd3 : entry_log2_width[lane_pointer][1:0] - 2'd1;
 
@@ -606,11 +668,17 @@ module ccp_seq
     end
   end
 
-  // queue control; the command register counts as taken, so the pins only reach the last gate of cmd_ready
+  // Queue control. The command register counts as taken, so the pins only reach the last gate of
+  // cmd_ready, and a CTU_END slot is offered again a cycle after its copy is sent, which keeps the
+  // copy decision out of the ready path.
   logic [2:0] entry_count_next;
+  logic [1:0] end_count_next;
+  logic [1:0] end_count_taken;
 
-  assign retire = entry_valid[head] & entry_lanes_done[head] & (entry_start[head] ? entry_fetched[head] : entry_dispatched[head]);
+  assign retire = entry_valid[head] & entry_lanes_done[head] & entry_fetched[head];
   assign entry_count_next = entry_count + {2'd0, command_push} - {2'd0, retire};
+  assign end_count_next = end_count + {1'b0, command_end} - {1'b0, copy_fire};
+  assign end_count_taken = end_count + {1'b0, command_end};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -620,6 +688,12 @@ module ccp_seq
       lane_pointer <= 2'd0;
       fetch_entry <= 2'd0;
       fetch_age <= 3'd4;
+      fetch_count <= 4'd0;
+      fetch_top_edge <= 1'b0;
+      start_count <= 4'd0;
+      end_count <= 2'd0;
+      end_write <= 1'b0;
+      end_read <= 1'b0;
       pointers_equal <= 1'b1;
       entry_count <= 3'd0;
       command_ready <= 1'b0;
@@ -628,27 +702,33 @@ module ccp_seq
       slot_busy <= 2'b00;
     end else begin
       entry_count <= entry_count_next;
-      command_ready <= (entry_count_next < 3'd3) | ((entry_count_next == 3'd3) & ~pin_push);
+      end_count <= end_count_next;
+      command_ready <= ((entry_count_next < 3'd3) | ((entry_count_next == 3'd3) & ~pin_start)) & ((end_count_taken == 2'd0) | ((end_count_taken == 2'd1) & ~pin_end));
       if (command_push) begin
         tail <= tail + 2'd1;
-      end
-      if (command_push & command_start) begin
         slot_next <= ~slot_next;
+        start_count <= start_count + 4'd1;
+      end
+      if (command_end) begin
+        end_write <= ~end_write;
+      end
+      if (copy_fire) begin
+        end_read <= ~end_read;
       end
       if (retire) begin
         head <= head + 2'd1;
       end
-      if (dispatch) begin
-        fetch_pointer <= fetch_pointer + 2'd1;
-      end
-      pointers_equal <= (fetch_pointer + {1'b0, dispatch}) == (tail + {1'b0, command_push});
+      pointers_equal <= (fetch_pointer + {1'b0, fetch_fire}) == (tail + {1'b0, command_push});
       if (fetch_fire) begin
+        fetch_pointer <= fetch_pointer + 2'd1;
+        fetch_count <= fetch_count + 4'd1;
+        fetch_top_edge <= fetch_info.y == 6'd0;
         fetch_entry <= fetch_pointer;
         fetch_age <= 3'd0;
       end else if (~fetch_age[2]) begin
         fetch_age <= fetch_age + 3'd1;
       end
-      if (generator_load | lane_skip) begin
+      if (generator_load) begin
         lane_pointer <= lane_pointer + 2'd1;
       end
       if (pass_done_held) begin
@@ -689,13 +769,13 @@ module ccp_seq
           if (command_push & (tail == i)) begin
             entry_valid[i] <= 1'b1;
           end
-          if (dispatch & (fetch_pointer == i)) begin
+          if (fetch_fire & (fetch_pointer == i)) begin
             entry_dispatched[i] <= 1'b1;
           end
           if (fetch_done & (fetch_entry == i)) begin
             entry_fetched[i] <= 1'b1;
           end
-          if ((generator_issue & generator_last & (generator_entry == i)) | (lane_skip & (lane_pointer == i))) begin
+          if (generator_issue & generator_last & (generator_entry == i)) begin
             entry_lanes_done[i] <= 1'b1;
           end
           if (command_push & (tail == i)) begin
@@ -726,8 +806,8 @@ module ccp_seq
     logic chroma_in_columns;
     logic chroma_in_store;
 
-    assign luma_region_held[i] = entry_valid[i] & entry_start[i] & ~(entry_lanes_done[i] & entry_fetched[i]);
-    assign chroma_region_held[i] = entry_valid[i] & entry_start[i] & ~entry_fetched[i];
+    assign luma_region_held[i] = entry_valid[i] & ~(entry_lanes_done[i] & entry_fetched[i]);
+    assign chroma_region_held[i] = entry_valid[i] & ~entry_fetched[i];
 
     assign luma_in_rows = (wb_luma_head_row >= entry_luma_row_low[i]) & (wb_luma_head_row[6:1] <= entry_chroma_row_high[i]);
     assign luma_in_columns = (wb_luma_head_col[2:0] >= entry_column_low[i]) & (wb_luma_head_col[2:0] <= entry_column_high[i]);
@@ -789,5 +869,8 @@ module ccp_seq
   // checks
   assert property (@(posedge clk) disable iff (core_reset) fetch_done |-> (entry_valid[fetch_entry] & entry_dispatched[fetch_entry] & ~entry_fetched[fetch_entry]));
   assert property (@(posedge clk) disable iff (core_reset) read_stage2_valid |-> ((lane_body_count != 2'd3) | lane_from_body));
+  assert property (@(posedge clk) disable iff (core_reset) command_push |-> (entry_count < 3'd4));
+  assert property (@(posedge clk) disable iff (core_reset) command_end |-> (end_count < 2'd2));
+  assert property (@(posedge clk) disable iff (core_reset) end_valid[end_read] |-> ((end_start_count[end_read] - fetch_count) < 4'd8));
 
 endmodule

@@ -97,9 +97,8 @@ module ccp_tb;
 
   // run state
   string test_name;
-  int seed;
-  tb_random rng;
   tb_random timing_rng;
+  tb_decoder dec;
   tb_conv conv_source;
   ccp_model model;
 
@@ -118,19 +117,7 @@ module ccp_tb;
   bit running = 0;
 
   // decoder queues, in decoding order per port
-  tb_beat luma_queue [$];
-  tb_beat chroma_queue [$];
-  tb_command command_queue [$];
-  tb_command floating_queue [$];
-  tb_beat luma_current;
-  tb_beat chroma_current;
-  tb_command command_current;
-  bit luma_busy = 0;
-  bit chroma_busy = 0;
-  bit command_busy = 0;
   tb_expect expected [$];
-  int mark_done [int];
-  int next_mark = 0;
 
   // port timing
   int luma_gap_pct = 0;
@@ -165,26 +152,6 @@ module ccp_tb;
   int last_progress_cycle = 0;
 
   // generator state
-  int gen_row = 0;
-  int block_count = 0;
-  int last_start_mark = 0;
-  int last_ctu_end_mark = 0;
-  int gen_pattern = 0;
-  bit gen_random_pattern = 0;
-  bit gen_junk = 0;
-  int gen_drop_pct = 0;
-  bit gen_recon = 1;
-  int gen_command_delay = 0;
-  bit gen_cr_after_cb_done = 0;
-  bit gen_skip_luma = 0;
-  bit gen_count_only = 0;
-  int gen_style = -1;
-  bit gen_bottom_wait = 1;
-  int cb_mark [int];
-  int cr_mark [int];
-  bit luma_decoded [int];
-  int ctu_end_mark [int];
-  tb_block blocks [$];
 
   // messages and verdict
   function automatic void fail(string text);
@@ -221,33 +188,6 @@ module ccp_tb;
     forever #5.0 reg_clk = ~reg_clk;
   end
 
-  // marks
-  function automatic int new_mark();
-    next_mark++;
-    return next_mark;
-  endfunction
-
-  function automatic bit waits_met(int waits [$]);
-    foreach (waits[w])
-      if (waits[w] != 0 && !mark_done.exists(waits[w]))
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic void add_wait(tb_command c, int mark);
-    if (mark == 0 || mark_done.exists(mark))
-      return;
-    foreach (c.waits[w])
-      if (c.waits[w] == mark)
-        return;
-    c.waits.push_back(mark);
-  endfunction
-
-  function automatic bit decoder_idle();
-    return luma_queue.size() == 0 && chroma_queue.size() == 0 && command_queue.size() == 0 &&
-           floating_queue.size() == 0 && !luma_busy && !chroma_busy && !command_busy && expected.size() == 0;
-  endfunction
-
   function automatic bit core_check_window();
     if (core_in_reset)
       return cycle >= core_fall_cycle + 4;
@@ -273,7 +213,7 @@ module ccp_tb;
     model.write_luma(b.row, b.col, b.mask, b.data);
     b.accepted = 1;
     if (b.mark != 0)
-      mark_done[b.mark] = cycle;
+      dec.mark_done[b.mark] = cycle;
     last_activity_cycle = cycle;
     luma_hold_until = next_hold(luma_gap_pct, luma_hold_until);
   endfunction
@@ -286,7 +226,7 @@ module ccp_tb;
     model.write_chroma(b.component, b.row, b.col, b.mask[7:0], b.data[79:0]);
     b.accepted = 1;
     if (b.mark != 0)
-      mark_done[b.mark] = cycle;
+      dec.mark_done[b.mark] = cycle;
     last_activity_cycle = cycle;
     chroma_hold_until = next_hold(chroma_gap_pct, chroma_hold_until);
   endfunction
@@ -327,11 +267,11 @@ module ccp_tb;
       end
     end
     foreach (c.waits[w])
-      if (c.waits[w] != 0 && mark_done.exists(c.waits[w]) && mark_done[c.waits[w]] == cycle - 1 && c.data[63:62] == 2'b01)
+      if (c.waits[w] != 0 && dec.mark_done.exists(c.waits[w]) && dec.mark_done[c.waits[w]] == cycle - 1 && c.data[63:62] == 2'b01)
         tight_starts++;
     c.accepted = 1;
     if (c.mark != 0)
-      mark_done[c.mark] = cycle;
+      dec.mark_done[c.mark] = cycle;
     last_activity_cycle = cycle;
     command_hold_until = next_hold(command_gap_pct, command_hold_until);
   endfunction
@@ -368,85 +308,29 @@ module ccp_tb;
       model.component_done();
       b.last_cycle = cycle;
       if (b.done_mark != 0)
-        mark_done[b.done_mark] = cycle;
+        dec.mark_done[b.done_mark] = cycle;
     end
-  endfunction
-
-  // reconstruction: prediction plus a small residual, as the residual adder gives it
-  function automatic int residual(int component, int row, int column);
-    return int'(mix(unsigned'(seed * 5 + component), unsigned'(row * 4096 + column)) % 15) - 7;
-  endfunction
-
-  function automatic bit recon_ready(tb_beat b);
-    if (b.source == null)
-      return 1;
-    return b.source.received.size() > b.source_beat;
-  endfunction
-
-  function automatic void fill_recon(tb_beat b);
-    tb_block s;
-    logic [79:0] prediction;
-    int per_row, row_index, segment, offset, value;
-
-    if (b.source == null)
-      return;
-    s = b.source;
-    prediction = s.received[b.source_beat];
-    b.component = s.component;
-    b.data = '0;
-    if (s.width >= 8) begin
-      per_row = s.width / 8;
-      row_index = b.source_beat / per_row;
-      segment = b.source_beat % per_row;
-      b.row = s.y + row_index;
-      b.col = s.x / 8 + segment;
-      b.mask = 16'h00FF;
-      for (int t = 0; t < 8; t++) begin
-        value = clip10(int'(prediction[10 * t +: 10]) + residual(s.component, b.row, s.x + segment * 8 + t));
-        b.data[10 * t +: 10] = 10'(value);
-      end
-    end else begin
-      row_index = 2 * b.source_beat + b.half;
-      offset = s.x % 8;
-      b.row = s.y + row_index;
-      b.col = s.x / 8;
-      b.mask = (offset == 0) ? 16'h000F : 16'h00F0;
-      for (int t = 0; t < 8; t++)
-        b.data[10 * t +: 10] = 10'(mix(unsigned'(seed), unsigned'(b.row * 64 + t)) % 1024);
-      for (int t = 0; t < 4; t++) begin
-        value = clip10(int'(prediction[10 * (4 * b.half + t) +: 10]) + residual(s.component, b.row, s.x + t));
-        b.data[10 * (offset + t) +: 10] = 10'(value);
-      end
-    end
-  endfunction
-
-  function automatic bit command_can_go(tb_command c);
-    if (!waits_met(c.waits))
-      return 0;
-    if (c.met_cycle < 0)
-      c.met_cycle = cycle;
-    return cycle >= c.met_cycle + c.delay;
   endfunction
 
   function automatic void dump_state();
     $display("state at cycle %0d: luma queue %0d, chroma queue %0d, commands %0d, floating %0d, expected beats %0d",
-             cycle, luma_queue.size(), chroma_queue.size(), command_queue.size(), floating_queue.size(),
+             cycle, dec.luma_queue.size(), dec.chroma_queue.size(), dec.command_queue.size(), dec.floating_queue.size(),
              expected.size());
     $display("  ready: cmd %0d rec_luma %0d rec_chroma %0d conv %0d; pred_valid %0d pred_ready %0d",
              cmd_ready, rec_luma_ready, rec_chroma_ready, conv_ready, pred_valid, pred_ready);
-    if (command_busy)
-      $display("  presenting command %h", command_current.data);
-    else if (command_queue.size() > 0)
-      $display("  next command %h waits on %0d marks, met %0d", command_queue[0].data, command_queue[0].waits.size(),
-               waits_met(command_queue[0].waits));
-    if (luma_busy)
-      $display("  presenting luma row %0d col %0d", luma_current.row, luma_current.col);
-    if (chroma_busy)
-      $display("  presenting chroma comp %0d row %0d col %0d", chroma_current.component, chroma_current.row,
-               chroma_current.col);
-    else if (chroma_queue.size() > 0 && chroma_queue[0].source != null)
-      $display("  next chroma beat waits on output beat %0d of %s", chroma_queue[0].source_beat,
-               chroma_queue[0].source.describe());
+    if (dec.command_busy)
+      $display("  presenting command %h", dec.command_current.data);
+    else if (dec.command_queue.size() > 0)
+      $display("  next command %h waits on %0d marks, met %0d", dec.command_queue[0].data, dec.command_queue[0].waits.size(),
+               dec.waits_met(dec.command_queue[0].waits));
+    if (dec.luma_busy)
+      $display("  presenting luma row %0d col %0d", dec.luma_current.row, dec.luma_current.col);
+    if (dec.chroma_busy)
+      $display("  presenting chroma comp %0d row %0d col %0d", dec.chroma_current.component, dec.chroma_current.row,
+               dec.chroma_current.col);
+    else if (dec.chroma_queue.size() > 0 && dec.chroma_queue[0].source != null)
+      $display("  next chroma beat waits on output beat %0d of %s", dec.chroma_queue[0].source_beat,
+               dec.chroma_queue[0].source.describe());
     if (expected.size() > 0)
       $display("  next expected beat %0d of %s", expected[0].index, expected[0].block.describe());
   endfunction
@@ -476,14 +360,14 @@ module ccp_tb;
     if (rec_luma_valid && rec_luma_ready) begin
       progress();
       if (!window)
-        accept_luma(luma_current);
-      luma_busy = 0;
+        accept_luma(dec.luma_current);
+      dec.luma_busy = 0;
     end
     if (rec_chroma_valid && rec_chroma_ready) begin
       progress();
       if (!window)
-        accept_chroma(chroma_current);
-      chroma_busy = 0;
+        accept_chroma(dec.chroma_current);
+      dec.chroma_busy = 0;
     end
     if (conv_valid && conv_ready) begin
       if (!window) begin
@@ -495,8 +379,8 @@ module ccp_tb;
     if (cmd_valid && cmd_ready) begin
       progress();
       if (!window)
-        accept_command(command_current);
-      command_busy = 0;
+        accept_command(dec.command_current);
+      dec.command_busy = 0;
     end
     if (pred_valid && pred_ready && running && !window) begin
       progress();
@@ -514,10 +398,10 @@ module ccp_tb;
     previous_last = pred_last;
 
     // quiet point: every accepted sample is in its bank
-    if (running && rst_n && decoder_idle() && model.idle() && cycle - last_activity_cycle > 100)
+    if (running && rst_n && (dec.idle() && expected.size() == 0) && model.idle() && cycle - last_activity_cycle > 100)
       model.mark_quiet();
 
-    if (running && !core_in_reset && !pred_force_low && !decoder_idle() && cycle - last_progress_cycle > 20000) begin
+    if (running && !core_in_reset && !pred_force_low && !(dec.idle() && expected.size() == 0) && cycle - last_progress_cycle > 20000) begin
       fail("no transfer for 20000 cycles with work outstanding");
       dump_state();
       $display("BENCH FAIL");
@@ -525,55 +409,55 @@ module ccp_tb;
     end
 
     // rec_luma
-    if (!luma_busy && !core_in_reset && cycle >= luma_hold_until && luma_queue.size() > 0 &&
-        waits_met(luma_queue[0].waits)) begin
-      luma_current = luma_queue.pop_front();
-      luma_busy = 1;
+    if (!dec.luma_busy && !core_in_reset && cycle >= luma_hold_until && dec.luma_queue.size() > 0 &&
+        dec.waits_met(dec.luma_queue[0].waits)) begin
+      dec.luma_current = dec.luma_queue.pop_front();
+      dec.luma_busy = 1;
     end
-    rec_luma_valid <= luma_busy;
-    if (luma_busy) begin
-      rec_luma_data <= luma_current.data;
-      rec_luma_mask <= luma_current.mask;
-      rec_luma_row <= 7'(luma_current.row);
-      rec_luma_col <= 9'(luma_current.col);
+    rec_luma_valid <= dec.luma_busy;
+    if (dec.luma_busy) begin
+      rec_luma_data <= dec.luma_current.data;
+      rec_luma_mask <= dec.luma_current.mask;
+      rec_luma_row <= 7'(dec.luma_current.row);
+      rec_luma_col <= 9'(dec.luma_current.col);
     end
 
     // rec_chroma
-    if (!chroma_busy && !core_in_reset && cycle >= chroma_hold_until && chroma_queue.size() > 0 &&
-        waits_met(chroma_queue[0].waits) && recon_ready(chroma_queue[0])) begin
-      chroma_current = chroma_queue.pop_front();
-      chroma_busy = 1;
-      fill_recon(chroma_current);
+    if (!dec.chroma_busy && !core_in_reset && cycle >= chroma_hold_until && dec.chroma_queue.size() > 0 &&
+        dec.waits_met(dec.chroma_queue[0].waits) && dec.recon_ready(dec.chroma_queue[0])) begin
+      dec.chroma_current = dec.chroma_queue.pop_front();
+      dec.chroma_busy = 1;
+      dec.fill_recon(dec.chroma_current);
     end
-    rec_chroma_valid <= chroma_busy;
-    if (chroma_busy) begin
-      rec_chroma_data <= chroma_current.data[79:0];
-      rec_chroma_mask <= chroma_current.mask[7:0];
-      rec_chroma_comp <= 1'(chroma_current.component);
-      rec_chroma_row <= 6'(chroma_current.row);
-      rec_chroma_col <= 9'(chroma_current.col);
+    rec_chroma_valid <= dec.chroma_busy;
+    if (dec.chroma_busy) begin
+      rec_chroma_data <= dec.chroma_current.data[79:0];
+      rec_chroma_mask <= dec.chroma_current.mask[7:0];
+      rec_chroma_comp <= 1'(dec.chroma_current.component);
+      rec_chroma_row <= 6'(dec.chroma_current.row);
+      rec_chroma_col <= 9'(dec.chroma_current.col);
     end
 
     // commands: a due CTU_END goes ahead of the in-order queue
-    if (!command_busy && !core_in_reset) begin
-      foreach (floating_queue[f]) begin
-        if (command_can_go(floating_queue[f])) begin
-          command_current = floating_queue[f];
-          command_busy = 1;
-          floating_queue.delete(f);
+    if (!dec.command_busy && !core_in_reset) begin
+      foreach (dec.floating_queue[f]) begin
+        if (dec.command_can_go(dec.floating_queue[f], cycle)) begin
+          dec.command_current = dec.floating_queue[f];
+          dec.command_busy = 1;
+          dec.floating_queue.delete(f);
           break;
         end
       end
-      if (!command_busy && !command_hold && cycle >= command_hold_until && command_queue.size() > 0) begin
-        if (command_can_go(command_queue[0])) begin
-          command_current = command_queue.pop_front();
-          command_busy = 1;
+      if (!dec.command_busy && !command_hold && cycle >= command_hold_until && dec.command_queue.size() > 0) begin
+        if (dec.command_can_go(dec.command_queue[0], cycle)) begin
+          dec.command_current = dec.command_queue.pop_front();
+          dec.command_busy = 1;
         end
       end
     end
-    cmd_valid <= command_busy;
-    if (command_busy)
-      cmd_data <= command_current.data;
+    cmd_valid <= dec.command_busy;
+    if (dec.command_busy)
+      cmd_data <= dec.command_current.data;
 
     // conventional prediction, an endless stream counted from the last core reset
     if (!conv_presenting && !core_in_reset && running && cycle >= conv_hold_until)
@@ -638,7 +522,7 @@ module ccp_tb;
     int count;
 
     count = 0;
-    while (command_busy && count < 100000) begin
+    while (dec.command_busy && count < 100000) begin
       @(posedge clk);
       count++;
     end
@@ -675,37 +559,15 @@ module ccp_tb;
 
   // waiting
   task automatic wait_idle(int extra);
-    while (!decoder_idle())
+    while (!(dec.idle() && expected.size() == 0))
       @(posedge clk);
     repeat (extra) @(posedge clk);
   endtask
 
   task automatic wait_commands_below(int count);
-    while (command_queue.size() >= count)
+    while (dec.command_queue.size() >= count)
       @(posedge clk);
   endtask
-
-  // resets
-  function automatic void flush_decoder(bit clear_maps);
-    luma_queue.delete();
-    chroma_queue.delete();
-    command_queue.delete();
-    floating_queue.delete();
-    luma_busy = 0;
-    chroma_busy = 0;
-    command_busy = 0;
-    expected.delete();
-    conv_index = 0;
-    conv_presenting = 0;
-    last_start_mark = 0;
-    last_ctu_end_mark = 0;
-    if (clear_maps) begin
-      cb_mark.delete();
-      cr_mark.delete();
-      luma_decoded.delete();
-      ctu_end_mark.delete();
-    end
-  endfunction
 
   task automatic core_reset_pulse(real length_ns, bit clear_maps);
     #(period_ns * 0.3);
@@ -716,7 +578,10 @@ module ccp_tb;
     rst_n = 1;
     core_in_reset = 0;
     core_release_cycle = cycle;
-    flush_decoder(clear_maps);
+    dec.flush(clear_maps);
+    expected.delete();
+    conv_index = 0;
+    conv_presenting = 0;
     model.core_reset();
   endtask
 
@@ -738,472 +603,6 @@ module ccp_tb;
     command_hold = 0;
   endtask
 
-  // generator: positions are chroma, x in the picture and y in the CTU of row gen_row
-  function automatic int pos_key(int row, int y, int x);
-    return (row * 64 + y) * 4096 + x;
-  endfunction
-
-  function automatic int chroma_mark_at(int component, int key);
-    if (component == 0)
-      return cb_mark.exists(key) ? cb_mark[key] : 0;
-    return cr_mark.exists(key) ? cr_mark[key] : 0;
-  endfunction
-
-  function automatic bit decoded(int row, int y, int x);
-    int key;
-
-    key = pos_key(row, y, x);
-    return luma_decoded.exists(key) && cb_mark.exists(key) && cr_mark.exists(key);
-  endfunction
-
-  function automatic bit top_decoded(int x, int y, int width);
-    if (y == 0) begin
-      if (gen_row == 0 || !ctu_end_mark.exists((gen_row - 1) * 64 + x / 64))
-        return 0;
-      for (int i = 0; i < width; i++)
-        if (!decoded(gen_row - 1, 63, x + i))
-          return 0;
-      return 1;
-    end
-    for (int i = 0; i < width; i++)
-      if (!decoded(gen_row, y - 1, x + i))
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic bit left_decoded(int x, int y, int height);
-    if (x == 0)
-      return 0;
-    for (int j = 0; j < height; j++)
-      if (!decoded(gen_row, y + j, x - 1))
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic int luma_tail_mark();
-    tb_beat b;
-
-    b = null;
-    if (luma_queue.size() > 0)
-      b = luma_queue[$];
-    else if (luma_busy)
-      b = luma_current;
-    if (b == null || b.accepted)
-      return 0;
-    if (b.mark == 0)
-      b.mark = new_mark();
-    return b.mark;
-  endfunction
-
-  function automatic int chroma_tail_mark();
-    tb_beat b;
-
-    b = null;
-    if (chroma_queue.size() > 0)
-      b = chroma_queue[$];
-    else if (chroma_busy)
-      b = chroma_current;
-    if (b == null || b.accepted)
-      return 0;
-    if (b.mark == 0)
-      b.mark = new_mark();
-    return b.mark;
-  endfunction
-
-  function automatic tb_beat add_beat(bit luma, int component, int row, int col, logic [15:0] mask,
-                                      logic [159:0] data, int first_wait);
-    tb_beat b;
-
-    b = new();
-    b.component = component;
-    b.row = row;
-    b.col = col;
-    b.mask = mask;
-    b.data = data;
-    b.source = null;
-    if (first_wait != 0)
-      b.waits.push_back(first_wait);
-    if (luma)
-      luma_queue.push_back(b);
-    else
-      chroma_queue.push_back(b);
-    return b;
-  endfunction
-
-  // one segment of one row, split as the write-back pattern asks
-  function automatic tb_beat emit_segment(bit luma, int component, int row, int col, logic [15:0] mask,
-                                          logic [159:0] data, logic [159:0] junk, int pattern, int first_wait);
-    logic [15:0] low_half;
-    logic [15:0] split;
-    tb_beat b;
-
-    low_half = luma ? 16'h00FF : 16'h000F;
-    case (pattern)
-      1: begin
-        b = null;
-        if ((mask & low_half) != 0)
-          b = add_beat(luma, component, row, col, mask & low_half, data, first_wait);
-        if ((mask & ~low_half) != 0)
-          b = add_beat(luma, component, row, col, mask & ~low_half, data, (b == null) ? first_wait : 0);
-      end
-      2: begin
-        split = 16'(rng.next()) & mask;
-        b = null;
-        if (split != 0)
-          b = add_beat(luma, component, row, col, split, data, first_wait);
-        if ((mask & ~split) != 0)
-          b = add_beat(luma, component, row, col, mask & ~split, data, (b == null) ? first_wait : 0);
-      end
-      3: begin
-        b = add_beat(luma, component, row, col, mask, junk, first_wait);
-        b = add_beat(luma, component, row, col, mask, data, 0);
-      end
-      default: b = add_beat(luma, component, row, col, mask, data, first_wait);
-    endcase
-    return b;
-  endfunction
-
-  function automatic int emit_luma(tb_texture texture, int x, int y, int width, int height, int first_wait);
-    int u0, u1, u, pattern;
-    logic [15:0] mask;
-    logic [159:0] data;
-    logic [159:0] junk;
-    tb_beat last;
-    int wait_mark;
-
-    u0 = 2 * x;
-    u1 = 2 * (x + width);
-    last = null;
-    wait_mark = first_wait;
-    pattern = gen_random_pattern ? rng.range(0, 3) : gen_pattern;
-    for (int v = 2 * y; v < 2 * (y + height); v++) begin
-      for (int segment = u0 / 16; segment <= (u1 - 1) / 16; segment++) begin
-        mask = '0;
-        for (int t = 0; t < 16; t++) begin
-          u = segment * 16 + t;
-          junk[10 * t +: 10] = 10'(mix(rng.next(), unsigned'(u)) % 1024);
-          if (u >= u0 && u < u1) begin
-            mask[t] = 1;
-            data[10 * t +: 10] = 10'(texture.value(u - u0, v - 2 * y));
-          end else begin
-            data[10 * t +: 10] = junk[10 * t +: 10];
-          end
-        end
-        last = emit_segment(1, 0, v, segment, mask, data, junk, pattern, wait_mark);
-        wait_mark = 0;
-      end
-    end
-    last.mark = new_mark();
-    for (int j = 0; j < height; j++)
-      for (int i = 0; i < width; i++)
-        luma_decoded[pos_key(gen_row, y + j, x + i)] = 1;
-    return last.mark;
-  endfunction
-
-  function automatic int emit_chroma(int component, tb_texture texture, int x, int y, int width, int height,
-                                     int first_wait);
-    int v, pattern;
-    logic [15:0] mask;
-    logic [159:0] data;
-    logic [159:0] junk;
-    tb_beat last;
-    int wait_mark;
-
-    last = null;
-    wait_mark = first_wait;
-    pattern = gen_random_pattern ? rng.range(0, 3) : gen_pattern;
-    data = '0;
-    junk = '0;
-    for (int j = y; j < y + height; j++) begin
-      for (int segment = x / 8; segment <= (x + width - 1) / 8; segment++) begin
-        mask = '0;
-        for (int t = 0; t < 8; t++) begin
-          v = segment * 8 + t;
-          junk[10 * t +: 10] = 10'(mix(rng.next(), unsigned'(v)) % 1024);
-          if (v >= x && v < x + width) begin
-            mask[t] = 1;
-            data[10 * t +: 10] = 10'(texture.value(v - x, j - y));
-          end else begin
-            data[10 * t +: 10] = junk[10 * t +: 10];
-          end
-        end
-        last = emit_segment(0, component, j, segment, mask, data, junk, pattern, wait_mark);
-        wait_mark = 0;
-      end
-    end
-    last.mark = new_mark();
-    for (int j = 0; j < height; j++)
-      for (int i = 0; i < width; i++)
-        if (component == 0)
-          cb_mark[pos_key(gen_row, y + j, x + i)] = last.mark;
-        else
-          cr_mark[pos_key(gen_row, y + j, x + i)] = last.mark;
-    return last.mark;
-  endfunction
-
-  function automatic logic [63:0] start_command(tb_block b);
-    logic [63:0] data;
-    int width_field, height_field;
-
-    width_field = $clog2(b.width) - 2;
-    height_field = $clog2(b.height) - 2;
-    if (gen_junk && width_field == 4 && rng.chance(50))
-      width_field = rng.range(5, 7);
-    if (gen_junk && height_field == 4 && rng.chance(50))
-      height_field = rng.range(5, 7);
-    data = '0;
-    data[63:62] = 2'b01;
-    data[61] = 1'(b.component);
-    data[60:59] = 2'(b.mode_field);
-    data[58] = b.top;
-    data[57] = b.left;
-    data[56:54] = 3'(width_field);
-    data[53:51] = 3'(height_field);
-    data[50:39] = 12'(b.x);
-    data[38:33] = 6'(b.y);
-    if (gen_junk && rng.chance(30))
-      data[32:0] = {1'(rng.range(0, 1)), rng.next()};
-    return data;
-  endfunction
-
-  function automatic tb_texture texture(int style);
-    tb_texture t;
-
-    t = new(rng, style);
-    return t;
-  endfunction
-
-  // a TSCPM block: its luma, the Cb and Cr starts, then their reconstruction; returns the Cb start
-  function automatic tb_block push_tscpm(int x, int y, int width, int height, int mode_field, int top_choice,
-                                         int left_choice, tb_texture luma_texture);
-    bit top, left;
-    int luma_mark;
-    tb_block pair [2];
-    tb_command c;
-    tb_beat b;
-    int halves;
-    int key;
-
-    top = (top_choice < 0) ? (top_decoded(x, y, width) && !rng.chance(gen_drop_pct)) : 1'(top_choice);
-    left = (left_choice < 0) ? (left_decoded(x, y, height) && !rng.chance(gen_drop_pct)) : 1'(left_choice);
-    luma_mark = gen_skip_luma ? 0 : emit_luma(luma_texture, x, y, width, height, last_start_mark);
-
-    for (int k = 0; k < 2; k++) begin
-      pair[k] = new();
-      pair[k].number = block_count;
-      block_count++;
-      pair[k].component = k;
-      pair[k].mode_field = mode_field;
-      pair[k].top = top;
-      pair[k].left = left;
-      pair[k].width = width;
-      pair[k].height = height;
-      pair[k].x = x;
-      pair[k].y = y;
-      pair[k].ctu_row = gen_row;
-      pair[k].recon = gen_recon && !gen_count_only;
-      pair[k].count_only = gen_count_only;
-      pair[k].pair = -1;
-      pair[k].done_mark = new_mark();
-      pair[k].first_cycle = -1;
-      pair[k].row0_last_cycle = -1;
-      blocks.push_back(pair[k]);
-
-      c = new();
-      c.block = pair[k];
-      c.data = start_command(pair[k]);
-      c.delay = gen_command_delay;
-      c.met_cycle = -1;
-      add_wait(c, luma_mark);
-      if (top) begin
-        if (y == 0) begin
-          if (ctu_end_mark.exists((gen_row - 1) * 64 + x / 64))
-            add_wait(c, ctu_end_mark[(gen_row - 1) * 64 + x / 64]);
-        end else begin
-          for (int i = 0; i < width; i++)
-            add_wait(c, chroma_mark_at(k, pos_key(gen_row, y - 1, x + i)));
-        end
-      end
-      if (left)
-        for (int j = 0; j < height; j++)
-          add_wait(c, chroma_mark_at(k, pos_key(gen_row, y + j, x - 1)));
-      if (y + height == 64 && gen_bottom_wait)
-        add_wait(c, last_ctu_end_mark);
-      if (k == 1 && gen_cr_after_cb_done)
-        add_wait(c, pair[0].done_mark);
-      c.mark = new_mark();
-      last_start_mark = c.mark;
-      command_queue.push_back(c);
-    end
-
-    for (int k = 0; k < 2; k++) begin
-      if (!pair[k].recon)
-        continue;
-      halves = (width == 4) ? 2 : 1;
-      b = null;
-      for (int n = 0; n < pair[k].beats(); n++) begin
-        for (int h = 0; h < halves; h++) begin
-          b = new();
-          b.source = pair[k];
-          b.source_beat = n;
-          b.half = h;
-          b.component = k;
-          chroma_queue.push_back(b);
-        end
-      end
-      b.mark = new_mark();
-      for (int j = 0; j < height; j++) begin
-        for (int i = 0; i < width; i++) begin
-          key = pos_key(gen_row, y + j, x + i);
-          if (k == 0)
-            cb_mark[key] = b.mark;
-          else
-            cr_mark[key] = b.mark;
-        end
-      end
-    end
-    return pair[0];
-  endfunction
-
-  // a block of another prediction mode: write-back only
-  function automatic void push_other(int x, int y, int width, int height);
-    void'(emit_luma(texture(gen_style), x, y, width, height, last_start_mark));
-    void'(emit_chroma(0, texture(gen_style), x, y, width, height, last_start_mark));
-    void'(emit_chroma(1, texture(gen_style), x, y, width, height, last_start_mark));
-  endfunction
-
-  function automatic void push_command(logic [63:0] data);
-    tb_command c;
-
-    c = new();
-    c.data = data;
-    c.block = null;
-    c.met_cycle = -1;
-    c.mark = new_mark();
-    command_queue.push_back(c);
-  endfunction
-
-  function automatic void push_ctu_end(int ctu, int extra_delay);
-    tb_command c;
-
-    c = new();
-    c.data = '0;
-    c.data[63:62] = 2'b10;
-    c.data[61:56] = 6'(ctu);
-    if (gen_junk && rng.chance(30))
-      c.data[55:0] = {24'(rng.next()), rng.next()};
-    c.block = null;
-    c.floating = 1;
-    c.delay = extra_delay;
-    c.met_cycle = -1;
-    add_wait(c, last_start_mark);
-    add_wait(c, luma_tail_mark());
-    add_wait(c, chroma_tail_mark());
-    add_wait(c, last_ctu_end_mark);
-    c.mark = new_mark();
-    ctu_end_mark[gen_row * 64 + ctu] = c.mark;
-    last_ctu_end_mark = c.mark;
-    floating_queue.push_back(c);
-  endfunction
-
-  // random partition of a region into blocks of 4 to 64 samples a side
-  function automatic int leaf_percent(int width, int height, int bias);
-    int area;
-
-    area = width * height;
-    if (area >= 2048)
-      return 10 + bias;
-    if (area >= 512)
-      return 30 + bias;
-    if (area >= 128)
-      return 45 + bias;
-    return 60 + bias;
-  endfunction
-
-  // Depth-first in z-order, by an explicit stack: the simulator's build of a
-  // recursive task in this module does not compile.
-  function automatic void partition(int x, int y, int width, int height, int tscpm_pct, int bias);
-    int stack_x [$];
-    int stack_y [$];
-    int stack_w [$];
-    int stack_h [$];
-    int choice;
-    int rx;
-    int ry;
-    int rw;
-    int rh;
-
-    stack_x.push_back(x);
-    stack_y.push_back(y);
-    stack_w.push_back(width);
-    stack_h.push_back(height);
-    while (stack_x.size() > 0) begin
-      rx = stack_x.pop_back();
-      ry = stack_y.pop_back();
-      rw = stack_w.pop_back();
-      rh = stack_h.pop_back();
-      if ((rw == 4 && rh == 4) || rng.chance(leaf_percent(rw, rh, bias))) begin
-        if (rng.chance(tscpm_pct))
-          void'(push_tscpm(rx, ry, rw, rh, rng.range(0, 3), -1, -1, texture(gen_style)));
-        else
-          push_other(rx, ry, rw, rh);
-        continue;
-      end
-      choice = rng.range(0, 2);
-
-      // children pushed last first, so the first one is taken next
-      if (rw >= 8 && rh >= 8 && choice == 0) begin
-        stack_x.push_back(rx + rw / 2);
-        stack_y.push_back(ry + rh / 2);
-        stack_w.push_back(rw / 2);
-        stack_h.push_back(rh / 2);
-        stack_x.push_back(rx);
-        stack_y.push_back(ry + rh / 2);
-        stack_w.push_back(rw / 2);
-        stack_h.push_back(rh / 2);
-        stack_x.push_back(rx + rw / 2);
-        stack_y.push_back(ry);
-        stack_w.push_back(rw / 2);
-        stack_h.push_back(rh / 2);
-        stack_x.push_back(rx);
-        stack_y.push_back(ry);
-        stack_w.push_back(rw / 2);
-        stack_h.push_back(rh / 2);
-      end else if (rw >= 8 && (choice == 1 || rh == 4)) begin
-        stack_x.push_back(rx + rw / 2);
-        stack_y.push_back(ry);
-        stack_w.push_back(rw / 2);
-        stack_h.push_back(rh);
-        stack_x.push_back(rx);
-        stack_y.push_back(ry);
-        stack_w.push_back(rw / 2);
-        stack_h.push_back(rh);
-      end else begin
-        stack_x.push_back(rx);
-        stack_y.push_back(ry + rh / 2);
-        stack_w.push_back(rw);
-        stack_h.push_back(rh / 2);
-        stack_x.push_back(rx);
-        stack_y.push_back(ry);
-        stack_w.push_back(rw);
-        stack_h.push_back(rh / 2);
-      end
-    end
-  endfunction
-
-  function automatic void random_ctu(int ctu, int tscpm_pct, int bias);
-    partition(ctu * 64, 0, 64, 64, tscpm_pct, bias);
-    push_ctu_end(ctu, rng.chance(20) ? rng.range(1, 300) : 0);
-  endfunction
-
-  // four blocks in z-order; TL and TR read the top edge, TL and BL the left edge
-  function automatic void quad_ctu(int ctu, int size);
-    int modes [4] = '{0, 2, 1, 0};
-
-    for (int q = 0; q < 4; q++)
-      void'(push_tscpm(ctu * 64 + (q % 2) * size, (q / 2) * size, size, size, modes[q], -1, -1, texture(gen_style)));
-  endfunction
-
   // runs
   task automatic run_workload();
     tb_block b;
@@ -1215,21 +614,21 @@ module ccp_tb;
     reg_write_config(1, 256);
     pair = 0;
     for (int row = 0; row < 2; row++) begin
-      gen_row = row;
+      dec.gen_row = row;
       for (int ctu = 0; ctu < 2; ctu++) begin
         for (int q = 0; q < 4; q++) begin
-          b = push_tscpm(ctu * 64 + (q % 2) * 32, (q / 2) * 32, 32, 32, rng.range(0, 2), -1, -1, texture(2));
+          b = dec.push_tscpm(ctu * 64 + (q % 2) * 32, (q / 2) * 32, 32, 32, dec.rng.range(0, 2), -1, -1, dec.texture(2));
           b.pair = pair;
           pair++;
         end
-        push_ctu_end(ctu, 0);
+        dec.push_ctu_end(ctu, 0);
       end
     end
     wait_idle(20);
 
-    foreach (blocks[n])
-      if (blocks[n].component == 0 && blocks[n].pair >= 0)
-        first.push_back(blocks[n].first_cycle);
+    foreach (dec.blocks[n])
+      if (dec.blocks[n].component == 0 && dec.blocks[n].pair >= 0)
+        first.push_back(dec.blocks[n].first_cycle);
     low = 1 << 30;
     high = 0;
     for (int n = 1; n < first.size(); n++) begin
@@ -1250,26 +649,26 @@ module ccp_tb;
     int first, row0, worst_first, worst_row0;
 
     reg_write_config(1, 256);
-    gen_row = 0;
-    push_other(64, 56, 64, 8);
-    push_ctu_end(1, 0);
-    gen_row = 1;
-    push_other(32, 0, 32, 64);
-    push_ctu_end(0, 0);
+    dec.gen_row = 0;
+    dec.push_other(64, 56, 64, 8);
+    dec.push_ctu_end(1, 0);
+    dec.gen_row = 1;
+    dec.push_other(32, 0, 32, 64);
+    dec.push_ctu_end(0, 0);
     wait_idle(60);
 
-    gen_command_delay = 40;
-    gen_cr_after_cb_done = 1;
+    dec.gen_command_delay = 40;
+    dec.gen_cr_after_cb_done = 1;
     worst_first = 0;
     worst_row0 = 0;
     for (int s = 0; s < 3; s++) begin
       for (int mode = 0; mode < 3; mode++) begin
-        b = push_tscpm(xs[s], ys[s], sizes[s], sizes[s], mode, -1, -1, texture(2));
+        b = dec.push_tscpm(xs[s], ys[s], sizes[s], sizes[s], mode, -1, -1, dec.texture(2));
         if (!b.top || !b.left)
           fail("bench: latency case without both neighbors");
         wait_idle(60);
         for (int k = 0; k < 2; k++) begin
-          b = blocks[blocks.size() - 2 + k];
+          b = dec.blocks[dec.blocks.size() - 2 + k];
           first = b.first_cycle - b.accept_cycle;
           row0 = b.row0_last_cycle - b.accept_cycle;
           $display("latency %s %0dx%0d mode %0d: first beat of row 0 after %0d cycles, last beat of row 0 after %0d",
@@ -1279,9 +678,9 @@ module ccp_tb;
         end
       end
     end
-    gen_command_delay = 0;
-    gen_cr_after_cb_done = 0;
-    push_ctu_end(1, 0);
+    dec.gen_command_delay = 0;
+    dec.gen_cr_after_cb_done = 0;
+    dec.push_ctu_end(1, 0);
     wait_idle(20);
     $display("latency to the last beat of row 0: %0d cycles (worst case)", worst_row0);
     $display("FIGURE latency_cycles %0d", worst_first);
@@ -1291,9 +690,9 @@ module ccp_tb;
     int columns [$];
     int rows [$];
 
-    gen_junk = 1;
-    gen_drop_pct = 15;
-    gen_random_pattern = 1;
+    dec.gen_junk = 1;
+    dec.gen_drop_pct = 15;
+    dec.gen_random_pattern = 1;
     if (small_blocks) begin
       reg_write_config(1, 1600);
       columns = '{10, 11, 10};
@@ -1303,14 +702,14 @@ module ccp_tb;
       rows = '{0, 0, 0, 0, 1, 1};
     end
     foreach (columns[c]) begin
-      gen_row = rows[c];
+      dec.gen_row = rows[c];
       if (small_blocks)
-        random_ctu(columns[c], 80, -25);
+        dec.random_ctu(columns[c], 80, -25);
       else
-        random_ctu(columns[c], 55, 0);
-      if (rng.chance(50)) begin
+        dec.random_ctu(columns[c], 55, 0);
+      if (dec.rng.chance(50)) begin
         wait_commands_below(6);
-        reg_write_config(0, rng.range(0, 3));
+        reg_write_config(0, dec.rng.range(0, 3));
       end
     end
     wait_idle(20);
@@ -1324,114 +723,114 @@ module ccp_tb;
     conv_gap_pct = 30;
     pred_stall_pct = 6;
     max_gap = 10;
-    gen_random_pattern = 1;
+    dec.gen_random_pattern = 1;
     reg_write_config(1, 256);
-    gen_row = 0;
-    random_ctu(0, 70, 0);
-    random_ctu(1, 70, 0);
-    gen_row = 1;
-    random_ctu(0, 70, 10);
+    dec.gen_row = 0;
+    dec.random_ctu(0, 70, 0);
+    dec.random_ctu(1, 70, 0);
+    dec.gen_row = 1;
+    dec.random_ctu(0, 70, 10);
     wait_idle(20);
     check_status();
   endtask
 
   task automatic run_ctu_edges();
     reg_write_config(1, 384);
-    gen_row = 0;
-    quad_ctu(0, 32);
-    push_ctu_end(0, 0);
-    quad_ctu(1, 32);
-    push_ctu_end(1, 0);
-    void'(push_tscpm(128, 0, 64, 64, 0, -1, -1, texture(gen_style)));
-    push_ctu_end(2, 0);
+    dec.gen_row = 0;
+    dec.quad_ctu(0, 32);
+    dec.push_ctu_end(0, 0);
+    dec.quad_ctu(1, 32);
+    dec.push_ctu_end(1, 0);
+    void'(dec.push_tscpm(128, 0, 64, 64, 0, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(2, 0);
 
-    gen_row = 1;
-    void'(push_tscpm(0, 0, 64, 64, 2, -1, -1, texture(gen_style)));
-    push_ctu_end(0, 0);
-    quad_ctu(1, 32);
-    push_ctu_end(1, 0);
+    dec.gen_row = 1;
+    void'(dec.push_tscpm(0, 0, 64, 64, 2, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(0, 0);
+    dec.quad_ctu(1, 32);
+    dec.push_ctu_end(1, 0);
     for (int x = 128; x < 192; x += 8) begin
       if (x % 16 == 0) begin
-        void'(push_tscpm(x, 0, 4, 4, rng.range(0, 3), -1, -1, texture(gen_style)));
-        void'(push_tscpm(x + 4, 0, 4, 4, rng.range(0, 3), -1, -1, texture(gen_style)));
-        void'(push_tscpm(x, 4, 8, 4, rng.range(0, 3), -1, -1, texture(gen_style)));
+        void'(dec.push_tscpm(x, 0, 4, 4, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+        void'(dec.push_tscpm(x + 4, 0, 4, 4, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+        void'(dec.push_tscpm(x, 4, 8, 4, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
       end else begin
-        void'(push_tscpm(x, 0, 8, 8, rng.range(0, 3), -1, -1, texture(gen_style)));
+        void'(dec.push_tscpm(x, 0, 8, 8, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
       end
     end
     for (int y = 8; y < 64; y += 8) begin
-      void'(push_tscpm(128, y, 4, 8, rng.range(0, 3), -1, -1, texture(gen_style)));
-      void'(push_tscpm(132, y, 4, 8, rng.range(0, 3), -1, -1, texture(gen_style)));
-      push_other(136, y, 8, 8);
+      void'(dec.push_tscpm(128, y, 4, 8, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+      void'(dec.push_tscpm(132, y, 4, 8, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+      dec.push_other(136, y, 8, 8);
     end
-    push_ctu_end(2, 0);
+    dec.push_ctu_end(2, 0);
     wait_idle(20);
     check_status();
   endtask
 
   task automatic run_writeback();
     reg_write_config(1, 256);
-    gen_row = 0;
+    dec.gen_row = 0;
 
-    // adjacent blocks that read each other's reconstruction
+    // adjacent dec.blocks that read each other's reconstruction
     for (int q = 0; q < 4; q++)
-      void'(push_tscpm((q % 2) * 16, (q / 2) * 16, 16, 16, rng.range(0, 2), -1, -1, texture(gen_style)));
+      void'(dec.push_tscpm((q % 2) * 16, (q / 2) * 16, 16, 16, dec.rng.range(0, 2), -1, -1, dec.texture(dec.gen_style)));
     for (int x = 32; x < 64; x += 8)
-      void'(push_tscpm(x, 0, 8, 8, 0, -1, -1, texture(gen_style)));
+      void'(dec.push_tscpm(x, 0, 8, 8, 0, -1, -1, dec.texture(dec.gen_style)));
     for (int x = 32; x < 64; x += 4)
-      void'(push_tscpm(x, 8, 4, 8, 0, -1, -1, texture(gen_style)));
+      void'(dec.push_tscpm(x, 8, 4, 8, 0, -1, -1, dec.texture(dec.gen_style)));
     for (int x = 32; x < 64; x += 4)
-      void'(push_tscpm(x, 16, 4, 4, rng.range(0, 1) * 2, -1, -1, texture(gen_style)));
+      void'(dec.push_tscpm(x, 16, 4, 4, dec.rng.range(0, 1) * 2, -1, -1, dec.texture(dec.gen_style)));
 
     // split, partial and repeated beats, each read by the next start; empty-mask beats write nothing
     for (int pattern = 1; pattern <= 3; pattern++) begin
-      gen_pattern = pattern;
+      dec.gen_pattern = pattern;
       for (int x = 0; x < 64; x += 16)
-        push_other(x, 16 + 8 * pattern, 16, 4);
-      void'(add_beat(1, 0, 2 * (19 + 8 * pattern), 1, 16'h0000, {160{1'b1}}, 0));
-      void'(add_beat(0, pattern % 2, 19 + 8 * pattern, 2, 16'h0000, {160{1'b1}}, 0));
+        dec.push_other(x, 16 + 8 * pattern, 16, 4);
+      void'(dec.add_beat(1, 0, 2 * (19 + 8 * pattern), 1, 16'h0000, {160{1'b1}}, 0));
+      void'(dec.add_beat(0, pattern % 2, 19 + 8 * pattern, 2, 16'h0000, {160{1'b1}}, 0));
       for (int x = 0; x < 64; x += 16) begin
-        void'(push_tscpm(x, 20 + 8 * pattern, 8, 4, 2, -1, -1, texture(gen_style)));
-        void'(push_tscpm(x + 8, 20 + 8 * pattern, 4, 4, 0, -1, -1, texture(gen_style)));
-        void'(push_tscpm(x + 12, 20 + 8 * pattern, 4, 4, 1, -1, -1, texture(gen_style)));
+        void'(dec.push_tscpm(x, 20 + 8 * pattern, 8, 4, 2, -1, -1, dec.texture(dec.gen_style)));
+        void'(dec.push_tscpm(x + 8, 20 + 8 * pattern, 4, 4, 0, -1, -1, dec.texture(dec.gen_style)));
+        void'(dec.push_tscpm(x + 12, 20 + 8 * pattern, 4, 4, 1, -1, -1, dec.texture(dec.gen_style)));
       end
     end
-    gen_pattern = 0;
-    push_other(0, 48, 64, 16);
-    push_ctu_end(0, 0);
+    dec.gen_pattern = 0;
+    dec.push_other(0, 48, 64, 16);
+    dec.push_ctu_end(0, 0);
 
-    gen_random_pattern = 1;
-    random_ctu(1, 70, 0);
+    dec.gen_random_pattern = 1;
+    dec.random_ctu(1, 70, 0);
     wait_idle(20);
     check_status();
   endtask
 
   task automatic run_early();
     reg_write_config(1, 512);
-    gen_row = 0;
-    push_other(32, 0, 32, 64);
-    push_ctu_end(0, 0);
+    dec.gen_row = 0;
+    dec.push_other(32, 0, 32, 64);
+    dec.push_ctu_end(0, 0);
     // CTU_END 1 comes late, so that the bottom rows of CTU 2 arrive first and wait for its copy
-    void'(push_tscpm(64, 0, 64, 64, 0, -1, -1, texture(gen_style)));
-    push_ctu_end(1, 2000);
-    void'(push_tscpm(128, 0, 64, 64, 1, -1, -1, texture(gen_style)));
-    push_ctu_end(2, 300);
-    random_ctu(3, 70, 0);
+    void'(dec.push_tscpm(64, 0, 64, 64, 0, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(1, 2000);
+    void'(dec.push_tscpm(128, 0, 64, 64, 1, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(2, 300);
+    dec.random_ctu(3, 70, 0);
 
-    gen_row = 1;
-    quad_ctu(1, 32);
-    push_ctu_end(1, 0);
+    dec.gen_row = 1;
+    dec.quad_ctu(1, 32);
+    dec.push_ctu_end(1, 0);
     for (int x = 128; x < 192; x += 16)
-      void'(push_tscpm(x, 0, 16, 8, (x % 32 == 0) ? 2 : 0, -1, -1, texture(gen_style)));
+      void'(dec.push_tscpm(x, 0, 16, 8, (x % 32 == 0) ? 2 : 0, -1, -1, dec.texture(dec.gen_style)));
 
     // a start of CTU 3 that reads a held bottom-row beat goes ahead of a late CTU_END 2, which must overtake it
-    push_other(128, 48, 64, 16);
-    push_ctu_end(2, 1500);
-    gen_bottom_wait = 0;
-    void'(push_tscpm(192, 56, 8, 8, 0, -1, -1, texture(gen_style)));
-    gen_bottom_wait = 1;
-    push_other(200, 56, 56, 8);
-    push_ctu_end(3, 0);
+    dec.push_other(128, 48, 64, 16);
+    dec.push_ctu_end(2, 1500);
+    dec.gen_bottom_wait = 0;
+    void'(dec.push_tscpm(192, 56, 8, 8, 0, -1, -1, dec.texture(dec.gen_style)));
+    dec.gen_bottom_wait = 1;
+    dec.push_other(200, 56, 56, 8);
+    dec.push_ctu_end(3, 0);
     wait_idle(20);
     check_status();
   endtask
@@ -1465,61 +864,61 @@ module ccp_tb;
     for (int a = 4; a < 16; a++)
       reg_read_check(a, 32'd0, "unused address after a write");
 
-    // every enable setting, on blocks with both neighbors
-    gen_row = 0;
-    push_other(0, 0, 64, 16);
-    push_other(0, 16, 8, 48);
+    // every enable setting, on dec.blocks with both neighbors
+    dec.gen_row = 0;
+    dec.push_other(0, 0, 64, 16);
+    dec.push_other(0, 16, 8, 48);
     wait_idle(20);
     for (int control = 0; control < 4; control++) begin
       reg_write_config(0, control);
       for (int x = 8; x < 56; x += 16)
-        void'(push_tscpm(x, 16 + 8 * control, (control == 3) ? 4 : 16, 8, control % 3, -1, -1, texture(gen_style)));
+        void'(dec.push_tscpm(x, 16 + 8 * control, (control == 3) ? 4 : 16, 8, control % 3, -1, -1, dec.texture(dec.gen_style)));
       wait_idle(20);
     end
-    push_ctu_end(0, 0);
+    dec.push_ctu_end(0, 0);
     reg_read_check(2, model.status(), "STATUS components completed");
 
     // no-op, reserved command and the width error
-    push_command(64'h0);
-    push_command(64'h3FFF_FFFF_FFFF_FFFF);
+    dec.push_command(64'h0);
+    dec.push_command(64'h3FFF_FFFF_FFFF_FFFF);
     wait_idle(200);
     reg_read_check(2, model.status(), "STATUS after a no-op");
-    push_command(64'hC000_0000_0000_0000);
+    dec.push_command(64'hC000_0000_0000_0000);
     check_status();
     reg_write_config(1, 1000);
-    gen_row = 0;
-    void'(push_tscpm(496, 0, 4, 8, 0, 0, 0, texture(gen_style)));
+    dec.gen_row = 0;
+    void'(dec.push_tscpm(496, 0, 4, 8, 0, 0, 0, dec.texture(dec.gen_style)));
     check_status();
     if (model.width_error)
       fail("bench: width error at the edge of the picture");
-    void'(push_tscpm(500, 0, 4, 8, 0, 0, 0, texture(gen_style)));
+    void'(dec.push_tscpm(500, 0, 4, 8, 0, 0, 0, dec.texture(dec.gen_style)));
     check_status();
     reg_write_config(1, 8192);
 
     // protocol error: co-located luma left from the CTU before
-    push_other(8 * 64 + 16, 16, 16, 16);
-    push_ctu_end(8, 0);
-    gen_skip_luma = 1;
-    void'(push_tscpm(9 * 64 + 16, 16, 16, 16, 0, 0, 0, texture(gen_style)));
-    gen_skip_luma = 0;
-    push_ctu_end(9, 0);
+    dec.push_other(8 * 64 + 16, 16, 16, 16);
+    dec.push_ctu_end(8, 0);
+    dec.gen_skip_luma = 1;
+    void'(dec.push_tscpm(9 * 64 + 16, 16, 16, 16, 0, 0, 0, dec.texture(dec.gen_style)));
+    dec.gen_skip_luma = 0;
+    dec.push_ctu_end(9, 0);
     wait_idle(20);
 
     // protocol error: luma never written since power-up, so only the beats are counted
-    gen_skip_luma = 1;
-    gen_count_only = 1;
-    void'(push_tscpm(10 * 64 + 56, 56, 8, 8, 0, 0, 0, texture(gen_style)));
-    gen_skip_luma = 0;
-    gen_count_only = 0;
-    push_ctu_end(10, 0);
+    dec.gen_skip_luma = 1;
+    dec.gen_count_only = 1;
+    void'(dec.push_tscpm(10 * 64 + 56, 56, 8, 8, 0, 0, 0, dec.texture(dec.gen_style)));
+    dec.gen_skip_luma = 0;
+    dec.gen_count_only = 0;
+    dec.push_ctu_end(10, 0);
     check_status();
 
     // a start across the CTU edge: its values are not defined, its beat count is
-    gen_skip_luma = 1;
-    gen_count_only = 1;
-    void'(push_tscpm(11 * 64 + 48, 16, 32, 8, 0, 0, 0, texture(gen_style)));
-    gen_skip_luma = 0;
-    gen_count_only = 0;
+    dec.gen_skip_luma = 1;
+    dec.gen_count_only = 1;
+    void'(dec.push_tscpm(11 * 64 + 48, 16, 32, 8, 0, 0, 0, dec.texture(dec.gen_style)));
+    dec.gen_skip_luma = 0;
+    dec.gen_count_only = 0;
     wait_idle(20);
 
     // core reset clears STATUS and keeps the configuration
@@ -1534,37 +933,37 @@ module ccp_tb;
 
     // a block written before a quiet point, whose luma survives the resets
     reg_write_config(0, 32'd2);
-    gen_row = 0;
-    push_other(5 * 64 + 48, 48, 16, 16);
-    push_ctu_end(5, 0);
+    dec.gen_row = 0;
+    dec.push_other(5 * 64 + 48, 48, 16, 16);
+    dec.push_ctu_end(5, 0);
     wait_idle(150);
 
     // first reset: after one write, in mid-traffic, with a start and a register read right behind it
-    partition(0, 0, 64, 32, 70, 0);
-    partition(64, 0, 64, 32, 70, 0);
+    dec.partition(0, 0, 64, 32, 70, 0);
+    dec.partition(64, 0, 64, 32, 70, 0);
     target = beats_checked + 60;
     while (beats_checked < target)
       @(posedge clk);
     core_reset_pulse(45.0, 1);
-    gen_skip_luma = 1;
-    void'(push_tscpm(5 * 64 + 48, 48, 16, 16, 0, 0, 0, null));
-    gen_skip_luma = 0;
+    dec.gen_skip_luma = 1;
+    void'(dec.push_tscpm(5 * 64 + 48, 48, 16, 16, 0, 0, 0, null));
+    dec.gen_skip_luma = 0;
     reg_read_check(0, 32'd2, "CONTROL after a core reset");
     wait_idle(20);
-    partition(128, 0, 64, 32, 70, 0);
-    push_ctu_end(2, 0);
+    dec.partition(128, 0, 64, 32, 70, 0);
+    dec.push_ctu_end(2, 0);
     check_status();
 
     // second reset: after two writes, a register write right behind it
     reg_write_config(1, 32'd300);
-    partition(192, 0, 64, 32, 70, 0);
+    dec.partition(192, 0, 64, 32, 70, 0);
     target = beats_checked + 60;
     while (beats_checked < target)
       @(posedge clk);
     core_reset_pulse(45.0, 1);
     reg_write_config(0, 32'd1);
-    partition(256, 0, 64, 32, 70, 0);
-    push_ctu_end(4, 0);
+    dec.partition(256, 0, 64, 32, 70, 0);
+    dec.push_ctu_end(4, 0);
     check_status();
     if (!model.width_error)
       fail("bench: second reset case sets no width error");
@@ -1572,15 +971,15 @@ module ccp_tb;
     // third reset: the output stalled, so the stage clock gates are closed
     reg_write_config(1, 32'd8192);
     pred_force_low = 1;
-    partition(384, 0, 64, 32, 70, -20);
+    dec.partition(384, 0, 64, 32, 70, -20);
     while (cycle - last_progress_cycle < 300)
       @(posedge clk);
     core_reset_pulse(45.0, 1);
     repeat (100) @(posedge clk);
     pred_force_low = 0;
     repeat (100) @(posedge clk);
-    partition(448, 0, 64, 64, 70, 0);
-    push_ctu_end(7, 0);
+    dec.partition(448, 0, 64, 64, 70, 0);
+    dec.push_ctu_end(7, 0);
     check_status();
   endtask
 
@@ -1627,27 +1026,27 @@ module ccp_tb;
 
     // first reset: after one write, mid-traffic; a start and a register read right after it
     reg_write_config(0, 32'd0);
-    gen_row = 0;
-    random_ctu(0, 70, 0);
+    dec.gen_row = 0;
+    dec.random_ctu(0, 70, 0);
     target = beats_checked + 100;
     while (beats_checked < target)
       @(posedge clk);
     reg_reset_pulse(45.0, 1);
     reg_read_check(0, 32'd3, "CONTROL after a register reset");
     reg_read_check(1, 32'd8192, "PIC_WIDTH after a register reset");
-    random_ctu(1, 70, 0);
+    dec.random_ctu(1, 70, 0);
     wait_idle(20);
 
     // second reset: after two writes
     reg_write_config(0, 32'd1);
     reg_write_config(1, 32'd4000);
-    random_ctu(2, 70, 0);
+    dec.random_ctu(2, 70, 0);
     target = beats_checked + 100;
     while (beats_checked < target)
       @(posedge clk);
     reg_reset_with_request(60.0);
     reg_read_check(1, 32'd8192, "PIC_WIDTH after a register reset");
-    random_ctu(40, 70, 0);
+    dec.random_ctu(40, 70, 0);
     check_status();
     if (model.width_error)
       fail("bench: register reset run sets the width error");
@@ -1671,6 +1070,8 @@ module ccp_tb;
   endtask
 
   initial begin
+    int run_seed;
+
     rst_n = 0;
     reg_rst_n = 0;
     reg_req = 0;
@@ -1695,18 +1096,15 @@ module ccp_tb;
     pred_ready = 0;
     scan_en = 0;
     scan_in = '0;
-    luma_current = null;
-    chroma_current = null;
-    command_current = null;
 
     test_name = "workload";
-    seed = 1;
+    run_seed = 1;
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    rng = new(seed);
-    timing_rng = new(seed + 1000);
+    void'($value$plusargs("seed=%d", run_seed));
+    dec = new(run_seed);
+    timing_rng = new(run_seed + 1000);
     conv_source = new();
-    conv_source.seed = unsigned'(seed) * 77 + 5;
+    conv_source.seed = unsigned'(run_seed) * 77 + 5;
     model = new();
     check_model();
 
@@ -1724,7 +1122,7 @@ module ccp_tb;
     repeat (10) @(posedge clk);
 
     // random runs keep flat content too; directed ones want a slope in every block
-    gen_style = (test_name == "random" || test_name == "small" || test_name == "backpressure") ? -1 : -2;
+    dec.gen_style = (test_name == "random" || test_name == "small" || test_name == "backpressure") ? -1 : -2;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();

@@ -478,7 +478,8 @@ the same packing. For W of 8 or more, beat n of row j holds samples i = 8n to
 a 4x8 block 4 beats.
 
 ``pred_comp`` is the component of the start on each beat of its block, and
-``pred_last`` is high on the block's last beat only. The conventional port
+``pred_last`` is high on the block's last beat only. Both are low while
+``pred_valid`` is low. The conventional port
 carries no component or position. The k-th conventional beat accepted since
 the last core reset is fused with the k-th prediction beat, and the beats are
 taken with FUSION_EN clear too, so the decoder sends W x H / 8 of them for
@@ -618,18 +619,28 @@ rows until its CTU_END has copied them to the line buffers.
    * - beat to any other row
      - not affected
    * - CTU_END k
-     - the copy runs once all starts accepted before it have fetched their
-       neighbors and all beats accepted before it, or in its cycle, are in
-       their banks, apart from a held bottom-row beat of another CTU at the
-       head of its port. Starts accepted after it fetch after the copy.
+     - the copy runs once all beats accepted before it, or in its cycle, are
+       in their banks, apart from a held bottom-row beat of another CTU at the
+       head of its port. It also waits for the neighbor fetch of every
+       earlier start that reads the line buffers at column k (y = 0,
+       x >> 6 = k, top available) to end, and for no fetch of a start at a
+       CTU's top edge (y = 0) to be running. Starts accepted after it fetch after the copy.
+   * - other starts accepted before CTU_END k
+     - order free against the copy, since they do not read the words that it
+       writes
+   * - CTU_END accepted while another waits
+     - carried out after it, in the order received
    * - bottom-row beat of a later CTU accepted before CTU_END k, or in its
        cycle
      - held until the copy is done. It does not delay the copy.
-   * - start of CTU k+1 accepted after such a held beat and before
+   * - up to three starts accepted after such a held beat and before
        CTU_END k
-     - the block stops, because the start waits for the beat, the beat for
-       the copy and the copy for the start. The decoder issues no such
-       start.
+     - they wait for the beat. CTU_END k is accepted and its copy goes ahead
+       of them, which frees the beat.
+   * - a fourth such start
+     - the block stops, because the four starts fill the command queue and
+       ``cmd_ready`` stays low, so CTU_END k is never accepted. The decoder
+       issues no such start.
    * - bottom-row beat of CTU k accepted after CTU_END k
      - an error of the decoder. The line buffers may or may not take it, and
        CTU k owns the bottom rows again, so other CTU columns' bottom-row
@@ -658,8 +669,8 @@ Back-pressure
      - Buffer
      - Drained by
    * - cmd_ready
-     - four commands wait, or core reset
-     - 4 commands
+     - four starts or two CTU_ENDs wait, or core reset
+     - 4 starts, 2 CTU_ENDs
      - starts and CTU_ENDs being carried out
    * - rec_luma_ready
      - two beats wait, or core reset

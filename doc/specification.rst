@@ -142,19 +142,24 @@ STATUS and is predicted as usual.
 
 CTU_END k is sent after the last start and the last reconstruction beat of CTU
 column k. It copies luma row 127 and Cb and Cr row 63 of the CTU buffers into
-the line buffers at the CTU's columns, in command order, once every earlier
-start has fetched its neighbors and every beat accepted before it is in its
-bank. Until the copy is done, a reconstruction beat of another CTU to luma row
-127 or chroma row 63 is held (see ordering), and such a beat at the head of
-its port does not delay the copy.
+the line buffers at the CTU's columns once every beat accepted before it is in
+its bank. Until the copy is done, a reconstruction beat of another CTU to luma
+row 127 or chroma row 63 is held (see ordering), and such a beat at the head
+of its port does not delay the copy.
 
-A start accepted after such a held beat waits for it, and CTU_END is not
-carried out ahead of earlier commands. The decoder must therefore issue no
-start of CTU k+1 between the acceptance of a bottom-row beat of CTU k+1 and
-the acceptance of CTU_END k, or the block stops. A 128x128 CU, or any block
-of CTU k+1 whose luma reaches row 127 before CTU k is closed, is the case to
-watch. The decoder must never make a CTU_END wait for the acceptance of a
-beat of a later CTU.
+CTU_END does not wait in command order. Of the starts accepted before it, the
+copy waits only for those that read their top neighbors from the line buffers
+at column k (y = 0, x >> 6 = k and top neighbors available) to end their
+neighbor fetch, and it does not begin while the neighbor unit is fetching for
+a start at the top edge of any CTU (y = 0). Starts accepted after CTU_END k
+fetch their neighbors once the copy is done. A start accepted after a held
+bottom-row beat waits for that beat, so the copy goes ahead of it. Two
+CTU_ENDs can wait at a time, and they are carried out in the order received.
+
+The command queue holds four starts, and ``cmd_ready`` stays low while it is
+full. The decoder must therefore send CTU_END k before a fourth start that
+follows a held bottom-row beat of another CTU, or the block stops. It must
+never make a CTU_END wait for the acceptance of a beat of a later CTU.
 
 
 Registers

@@ -27,7 +27,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KEY = $(PYTHON_EXE) flow/stage_key.py
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place cts route final gds check-floorplan early clean FORCE
+.PHONY: synth floorplan place cts route final gds check-floorplan early clean FORCE \
+  clock-report check-clock-layers check-vt-share check-derates power-sources
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/1_synth.odb
@@ -35,7 +36,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(WORK)/3_place.def $(REPORTS)/3_place_timing.rpt $(WORK)/3_place.png
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb $(WORK)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
 # flow variables as the stages see them
@@ -93,14 +94,15 @@ early: $(WORK)/3_place.def
 # clock tree
 $(KEYS)/cts: $(VARS) $(RESULTS)/3_place.odb FORCE
 	@$(KEY) cts $@ $(VARS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	  flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_SDC)
+	  flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl $(LAYOUT_SDC)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts
 	$(FLOW) do-cts
 
 # global and detailed routing
 $(KEYS)/route: $(VARS) $(RESULTS)/4_cts.odb FORCE
-	@$(KEY) route $@ $(VARS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route_layers.tcl
+	@$(KEY) route $@ $(VARS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route_layers.tcl \
+	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl $(CLOCK_TRUNK_HOOK)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route
 	$(FLOW) do-route
@@ -112,10 +114,97 @@ $(KEYS)/final: $(VARS) $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.odb: $(KEYS)/final
 	$(FLOW) do-final
 
+# the final layout as sign-off reads it
+$(WORK)/6_final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW) do-gds
+
+# Checks of the final layout as it stands; they rebuild nothing, and fail on
+# a missing file.
+FINAL_DEF := $(WORK)/6_final.def
+
+# clock insertion, skew and SRAM clock offsets at SS on the extracted layout
+clock-report: $(VARS)
+	. $(VARS) && DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef \
+	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | grep 'PASS\|FAIL\|Error' | tee $(REPORTS)/clock_report.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# trunk layer rule and the table of clock wire length by layer
+check-clock-layers:
+	tclsh scripts/check_clock_layers.tcl $(FINAL_DEF) $(WORK)/clock_wire_length.rst clk reg_clk
+
+# SLVT share of the instances
+check-vt-share:
+	tclsh scripts/check_vt_share.tcl $(FINAL_DEF)
+
+# aging derates in the SDC of each mode and of the layout
+check-derates:
+	tclsh scripts/check_derates.tcl constraints/ccp_func.sdc constraints/ccp_shift.sdc constraints/ccp_layout.sdc
+
+# supply bump sites for sign-off's drop analysis
+power-sources:
+	tclsh scripts/power_sources.tcl $(FINAL_DEF) $(WORK)/power_sources.toml
 
 clean:
 	rm -rf $(WORK)
 
 FORCE:
+
+# Project checks on the newest layout (routed, or placed when placement has
+# run again since) and on the RTL. They read the flow's results and start no
+# stage of it.
+include tools/checks.mk
+
+CHECKS      := $(abspath build/checks)
+LAYOUTS      = $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/3_place.odb)
+CHECK_ODB   ?= $(if $(LAYOUTS),$(firstword $(shell ls -t $(LAYOUTS))))
+CHECK_NET    = $(CHECKS)/$(basename $(notdir $(CHECK_ODB))).v
+BENCH_RTL    = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_RAMS    := sim/fakeram_256x128.v sim/fakeram7_256x32.v
+.PHONY: check-netlist scan-sim reset-sim equiv
+
+check-netlist: THREADS = $(CHECK_THREADS)
+check-netlist:
+	@test -n "$(CHECK_ODB)" || { echo "no placed or routed layout in $(RESULTS): run make place"; exit 1; }
+	@mkdir -p $(CHECKS)
+	ODB_FILE=$(CHECK_ODB) NETLIST_FILE=$(CHECK_NET) $(PNR_RUN) tests/write_netlist.tcl > $(CHECKS)/netlist.log
+
+# shift through all 17 chains, lengths traced in the netlist and held to the stitch report
+scan-sim: check-netlist
+	$(PYTHON_EXE) tests/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(CHECKS)/cells
+	$(PYTHON_EXE) tests/scan_chains.py $(CHECK_NET) $(CHECKS)/scan/chains.svh --stitch-log $(LOGS)/3_*.log
+	$(SIM_RUN) scan_tb $(SIM_NETLIST) -I $(CHECKS)/scan $(CHECK_NET) $(CHECKS)/cells/*.v $(SIM_RAMS) tests/scan_tb.sv \
+	  2>&1 | tee $(CHECKS)/scan/run.log | grep -v warning; test $${PIPESTATUS[0]} -eq 0
+
+# control outputs known after each reset, from an unknown start, with pred_ready high and low
+reset-sim:
+	@mkdir -p $(CHECKS)/reset
+	@failed=0; for run in ready stalled; do \
+	  options=; test $$run = ready || options="+stall +register_first"; \
+	  $(SIM_RUN) reset_tb $(BENCH_RTL) sim/ICGx1_ASAP7_75t_L.v $(SIM_RAMS) tests/reset_tb.sv $$options \
+	    > $(CHECKS)/reset/$$run.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -v warning $(CHECKS)/reset/$$run.log; \
+	done; echo "reset-sim: $$((2 - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+# equivalence of the layout netlist to the RTL, scan held off
+equiv: check-netlist $(VARS)
+	. $(VARS) && $(EQUIV_RUN) $(CHECKS)/equiv $(CHECK_NET) $(RESULTS)/1_2_hints $(RTL_FILES)
+
+# router violations and the final slack, held to signoff/pending
+route-check: $(RESULTS)/6_final.odb
+	tclsh scripts/check_route.tcl $(LOGS)/5_2_route.json $(LOGS)/6_report.json signoff/pending
+
+# function as sign-off judges it: lock, design, bench and mutants
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+
+# continuous integration: function, the flow at full size through detailed
+# routing, the early sign-off on the placed layout and the project's checks
+ci: function
+	$(MAKE) final
+	$(MAKE) check-floorplan early route-check check-derates check-vt-share
+	$(MAKE) scan-sim reset-sim equiv
+
+.PHONY: route-check function ci

@@ -72,5 +72,15 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# Repair keeps the tree as built: its changes to the tree for near misses
+# spread the registers' clock arrivals by up to 25 ps more.
+export SKIP_LAST_GASP         = 1
+
+# routing: clock trunks held to their layers; after global routing the SRAM
+# clock pins are tuned again, then a last repair
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_pre.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

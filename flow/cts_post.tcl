@@ -1,8 +1,56 @@
 # The SDC is read again on the built tree, so that port budgets take the mean
-# clock arrival at the registers, and then setup and hold are repaired.
+# clock arrival at the registers. The SRAM clock pins are then hung on the
+# register tree, and setup and hold are repaired.
 set ::clock_tree_built 1
 read_sdc $::env(CCP_SDC_FILE)
 estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] sram_clock.tcl]
+set ::ccp::wires placement
+
+# SRAM clock pins on the register tree
+# Each pin is driven by a BUFx12f beside it, because its 25 fF load behind a
+# long wire breaks the 60 ps clock slew limit, and that buffer by another at
+# the tap, so that the tree's nets keep their load; the wire between them can
+# be long where the tree has no early net near the macro. Taking a tap changes
+# its net a little for the other macros, so every macro is tuned twice more
+# once all are hung.
+set lead 35.0
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_master $driver_master
+set macro_registers {}
+foreach name $::ccp_sram_clock_pins {
+  set macro [$block findInst $name]
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] - x y
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  set driver [odb::dbInst_create $block $driver_master ${name}_sram_clock_buffer]
+  set tap [odb::dbInst_create $block $tap_master ${name}_sram_clock_tap]
+  set net [odb::dbNet_create $block ${name}_sram_clock]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  $pin connect $net
+  set net [odb::dbNet_create $block ${name}_sram_clock_feed]
+  $net setSigType CLOCK
+  [$tap findITerm Y] connect $net
+  [$driver findITerm A] connect $net
+  $driver setLocation [expr {$x + $side * 3 * $dbu}] $y
+  $driver setPlacementStatus PLACED
+  dict set macro_registers $name [ccp::macro_registers $block $name]
+}
+foreach pass {1 2 3} {
+  dict for {name registers} $macro_registers {
+    ccp::tune_macro $block $name $registers $lead $dbu
+  }
+}
+dict for {name registers} $macro_registers {
+  set arrival [ccp::late $name/clk]
+  utl::info FLW 961 [format "%s clock at %.1f ps, %.1f ps from its %d registers" \
+    $name $arrival [expr {$arrival - [ccp::mean_late $registers]}] [llength $registers]]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,97 @@
-# Clock wires are estimated on M5, between the leaf wiring on M2 to M4 and the
-# trunks on M6 and M7, rather than by the platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
+# Leaf clock wires are estimated on M3, which carries over a third of them
+# once routed; the trunks are priced on their own layers.
+set_wire_rc -clock -layer M3
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+namespace eval ccp {}
+
+# SRAM clock pins off the net
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers. cts_post.tcl hangs each pin on the register tree again,
+# 30 to 40 ps ahead of the registers that the macro talks to.
+set ::ccp_sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend ::ccp_sram_clock_pins [$inst getName]
+  $pin disconnect
+}
+
+# Clock gate copies near their registers
+# A gate at the root of a large subtree sees the clock that much before its
+# registers, and its enable loses that time. Gates whose enable has less slack
+# at placement than such a subtree takes get a copy for each compact group of
+# registers, so that every copy drives its registers directly. Copies are
+# ICGx4, which drives such a group within the clock slew limit; the DC
+# versions need 40 ps more setup at the enable.
+set enable_slack 150.0
+set group_size 16
+set group_span 24.0
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
+proc ccp::split_sinks {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [ccp::split_sinks [lrange $sorted 0 $half-1] $size $span] \
+    [ccp::split_sinks [lrange $sorted $half end] $size $span]
+}
+
+proc ccp::place_at_center {inst group dbu} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+set gates 0
+set copies 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  if {[get_property [get_pins [$gate getName]/ENA] slack_max] >= $enable_slack} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$output getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend sinks [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set groups [ccp::split_sinks $sinks $group_size $group_span]
+  if {[llength $groups] < 2} continue
+  incr gates
+  $gate swapMaster $gate_master
+  set inputs [lmap name {CLK ENA SE} {list $name [[$gate findITerm $name] getNet]}]
+  foreach group [lrange $groups 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
+    foreach input $inputs {
+      [$copy findITerm [lindex $input 0]] connect [lindex $input 1]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy$copies"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set pin [lindex $sink 0]
+      $pin disconnect
+      $pin connect $net
+    }
+    ccp::place_at_center $copy $group $dbu
+  }
+  ccp::place_at_center $gate [lindex $groups 0] $dbu
+}
+utl::info FLW 960 "SRAM clock pins taken off the net: [llength $::ccp_sram_clock_pins]; clock gates copied: $gates, into $copies more"
+detailed_placement
+
+# The enables and test enables of the copies reach further now.
+estimate_parasitics -placement
+repair_design
+detailed_placement

@@ -7,10 +7,13 @@ namespace eval ccp {
   variable wide_width 16.72
   variable narrow_width 8.36
 
-  # Banks by column position in the south and north tier.
+  # Banks by column position in the south and north tier. Each line buffer
+  # shares its tier with the CTU bank whose bottom row it takes (line_luma0
+  # from ctu_luma2, line_luma1 from ctu_luma3), so the 160-bit copies stay in
+  # their tier.
   variable tier_banks {
-    {line_luma0 line_cb ctu_cb ctu_luma0 ctu_luma1}
-    {line_luma1 line_cr ctu_cr ctu_luma2 ctu_luma3}
+    {line_luma0 line_cb ctu_cb ctu_luma0 ctu_luma2}
+    {line_luma1 line_cr ctu_cr ctu_luma1 ctu_luma3}
   }
 
   # Columns west to east: kind, bank positions, orientation. MY puts the pins

@@ -9,3 +9,8 @@ place-5,final,-44.8,-16969.3,3.9,5078,0,31424,place-5.rst
 final-2,final,-66.3,-27720.9,1.0,6069,0,31572,place-6.rst
 place-6,place,-32.3,-3778.3,-11.2,,,30423,place-6.rst
 place-7,gds,-82.9,-19544.1,0.2,4683,0,31457,place-7.rst
+cts-2,cts,-96.5,-26643.3,0.8,,,,cts-2.rst
+route-2,final,-46.5,-10064.2,-3.0,268,0,32268,route-2.rst
+route-3,final,0.0,0.0,8.9,282,0,32160,route-2.rst
+route-4,final,0.0,0.0,7.3,998,0,32223,route-2.rst
+route-5,final,0.0,0.0,2.9,552,0,32391,route-2.rst

@@ -1,0 +1,38 @@
+# The SRAM clock pins are tuned again on the global routes. Their estimates
+# came within 4 ps of the extracted layout, where those of the placement had
+# missed by up to 70 ps (route-2). Setup, hold and slew are then repaired
+# once more, since hold buffers added after the last slew repair broke the
+# 120 ps limit on a few nets.
+source [file join [file dirname [info script]] sram_clock.tcl]
+set ::ccp::wires global
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -global_routing
+
+# On the global routes a macro reads about 3 ps nearer its registers than
+# after extraction, so the lead is taken that much larger.
+set lead 38.0
+set macro_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_registers [$inst getName] [ccp::macro_registers $block [$inst getName]]
+  }
+}
+foreach pass {1 2 3} {
+  dict for {name registers} $macro_registers {
+    ccp::tune_macro $block $name $registers $lead $dbu
+  }
+}
+dict for {name registers} $macro_registers {
+  set arrival [ccp::late $name/clk]
+  utl::info FLW 962 [format "%s clock at %.1f ps, %.1f ps from its %d registers on the global routes" \
+    $name $arrival [expr {$arrival - [ccp::mean_late $registers]}] [llength $registers]]
+}
+
+global_route -start_incremental
+repair_timing_helper
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing

@@ -1,0 +1,127 @@
+# SRAM clock pins on the register tree: the procedures of the clock tree and
+# global route steps (cts_post.tcl, global_route_post.tcl)
+
+namespace eval ccp {}
+
+proc ccp::late {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+proc ccp::mean_late {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {ccp::late $pin}]] / [llength $pins]}
+}
+
+# Inputs of the buffers of the ungated tree: net, arrival and place of each.
+proc ccp::taps {block} {
+  set taps {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match *_sram_clock_* [$inst getName]]} continue
+      lassign [$pin getAvgXY] - x y
+      lappend taps [list $net [ccp::late [$inst getName]/A] $x $y]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $taps
+}
+
+# The tap whose arrival, plus the two buffers and the wire between them,
+# comes nearest the target, preferring near ones. The delay grows by about
+# 0.6 ps for each um of wire.
+proc ccp::pick_tap {taps target x y dbu intercept tried} {
+  set best {}
+  foreach tap $taps {
+    lassign $tap net time tap_x tap_y
+    if {[list $net $tap_x $tap_y] in $tried} continue
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$distance > 100} continue
+    set cost [expr {abs($time + $intercept + 0.6 * $distance - $target) + 0.1 * $distance}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $net $time $tap_x $tap_y $distance]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# Registers that drive a macro's inputs or take its outputs.
+proc ccp::macro_registers {block name} {
+  set cell [get_cells $name]
+  set found {}
+  foreach pin [concat [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] \
+                 [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    dict set found [$inst getName]/CLK 1
+  }
+  dict keys $found
+}
+
+# Moves a tap buffer and times the result on the wires that the step has:
+# estimated from the placement, or global routes made again for the moved
+# nets.
+proc ccp::move_buffer {buffer net x y} {
+  if {$::ccp::wires eq "global"} {
+    global_route -start_incremental
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  if {$::ccp::wires eq "global"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Moves the macro's tap buffer to the tap that should bring its pin the lead
+# ahead of its registers, learning the buffers' own delay on each try, and
+# keeps the best try. A buffer already on a tap starts from its own delay.
+proc ccp::tune_macro {block name registers lead dbu} {
+  set buffer [$block findInst ${name}_sram_clock_tap]
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] - x y
+  set target [expr {[ccp::mean_late $registers] - $lead}]
+  set taps [ccp::taps $block]
+  set intercept 60.0
+  set best {}
+  set tried {}
+  set current [[$buffer findITerm A] getNet]
+  if {$current ne "NULL"} {
+    lassign [$buffer getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set time [ccp::late [$buffer getName]/A]
+    set arrival [ccp::late $name/clk]
+    set miss [expr {abs($arrival - $target)}]
+    if {$miss <= 3.0} {
+      return
+    }
+    set intercept [expr {$arrival - $time - 0.6 * $distance}]
+    set best [list $miss [list $current $time $tap_x $tap_y $distance]]
+  }
+  for {set try 0} {$try < 6} {incr try} {
+    set tap [ccp::pick_tap $taps $target $x $y $dbu $intercept $tried]
+    if {![llength $tap]} break
+    lassign $tap net time tap_x tap_y distance
+    lappend tried [list $net $tap_x $tap_y]
+    ccp::move_buffer $buffer $net $tap_x $tap_y
+    set arrival [ccp::late $name/clk]
+    set miss [expr {abs($arrival - $target)}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $tap]
+    }
+    if {$miss <= 3.0} break
+    set intercept [expr {$arrival - $time - 0.6 * $distance}]
+  }
+  lassign [lindex $best 1] net time tap_x tap_y
+  if {[list $net $tap_x $tap_y] ne [lindex $tried end]} {
+    ccp::move_buffer $buffer $net $tap_x $tap_y
+  }
+}

@@ -1,0 +1,91 @@
+# Insertion delay and skew of clk at SS on the extracted layout, late derate
+# included, and the offset of each SRAM clock pin from its registers. Run from
+# the project's root with DEF_FILE and SPEF_FILE set; it exits 1 on a miss.
+
+set insertion_limit 380.0
+set skew_limit 60.0
+set lead_range {30.0 40.0}
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(DEF_FILE)
+set ::clock_tree_built 1
+read_sdc constraints/ccp_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+
+proc late {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Sinks are the clock pins of registers and macros; clock gates pass the clock on.
+set sinks {}
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend sinks $pin
+}
+if {![llength $sinks]} {
+  puts "FAIL clock_report: clk reaches no register"
+  exit 1
+}
+set arrivals [lmap pin $sinks {late $pin}]
+set insertion [tcl::mathfunc::max {*}$arrivals]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set skew [expr {$insertion - $earliest}]
+
+set failures 0
+proc verdict {ok text} {
+  global failures
+  if {!$ok} {
+    incr failures
+  }
+  puts "[expr {$ok ? {PASS} : {FAIL}}] $text"
+}
+verdict [expr {$insertion <= $insertion_limit}] \
+  [format "insertion %.1f ps over %d sinks (limit %.0f)" $insertion [llength $sinks] $insertion_limit]
+verdict [expr {$skew <= $skew_limit}] \
+  [format "skew %.1f ps, from %.1f to %.1f ps (limit %.0f)" $skew $earliest $insertion $skew_limit]
+
+# Each macro's registers drive its inputs or take its outputs.
+lassign $lead_range least most
+set block [ord::get_db_block]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} continue
+  set cell [get_cells [$inst getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set registers {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+    set other [get_cells -of_objects $pin]
+    if {$other eq "" || [string match ICG* [get_property $other ref_name]]} continue
+    set clock [get_pins -quiet -of_objects $other -filter "is_register_clock"]
+    if {$clock ne ""} {
+      dict set registers [get_full_name $clock] $clock
+    }
+  }
+  if {![dict size $registers]} {
+    verdict 0 "[$inst getName]: no registers found"
+    continue
+  }
+  set clock_pin [lindex [get_pins -of_objects $cell -filter "is_clock"] 0]
+  set pin_time [late $clock_pin]
+  set register_time [mean [lmap pin [dict values $registers] {late $pin}]]
+  set offset [expr {$pin_time - $register_time}]
+  verdict [expr {-$offset >= $least && -$offset <= $most}] \
+    [format "%s: clock pin %.1f ps, %d registers at %.1f ps mean, offset %.1f ps (wanted -%.0f to -%.0f)" \
+      [$inst getName] $pin_time [dict size $registers] $register_time $offset $least $most]
+}
+
+if {$failures} {
+  puts "FAIL clock_report: $failures of the figures above miss"
+  exit 1
+}
+puts "PASS clock_report"

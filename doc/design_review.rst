@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before the RTL was written, by working concrete cases
 through it: ordinary operation (O), limits, errors and mode changes (L), and
-budgets (B). A second round of cases (S) came from a reading of the plan and
-the requirements after the first. Every finding below was worked against the
+budgets (B). A second round of cases (S1 to S3) came from a reading of the plan and
+the requirements after the first, and S4 from a testbench run. Every finding below was worked against the
 plan, and the plan now carries the fix. The last column names the testbench
 run (``+test=NAME``) or the flow run that covers the case. Where the cover is
 not built yet, the row says so.
@@ -27,7 +27,7 @@ not built yet, the row says so.
      - Left-column store in flip-flops, two sets by CTU parity. Line buffers
        are filled only by CTU_END. The arithmetic reads no above-left
        sample, so no corner is kept.
-     - ``ctu_edges``
+     - ``ctu_edges``, ``early``
    * - O2
      - serious
      - With one start per block, block n+1 waits for block n's Cr
@@ -43,12 +43,12 @@ not built yet, the row says so.
        lose the first.
      - A start's first read waits until every beat accepted before it is in
        its bank. Beats to one word are merged or serialized.
-     - ``ordering``
+     - ``writeback``
    * - O4
      - moderate
      - The kit's SRAM simulation model ORs each write into the word.
      - The project's replace-on-write model is named as the macro model.
-     - ``workload`` across two CTUs, and the model's own test
+     - ``workload`` and ``writeback`` (a word written twice)
    * - O5
      - moderate
      - The latency table counted 3 cycles for a neighbor fetch of up to four
@@ -62,14 +62,14 @@ not built yet, the row says so.
        half, and serialized read-modify-writes need 768 cycles a pair.
      - Merge register with a valid bit per sample, forwarded to nothing and
        written before any later read of the word.
-     - ``ordering``, ``workload``
+     - ``writeback``, ``workload``
    * - L2
      - serious
      - A queued start's neighbors are overwritten by the next block's luma
        before its fetch runs.
      - Beats accepted after a start are held by a region compare while the
        start still needs the word.
-     - ``early_writeback``
+     - ``early``
    * - L3
      - serious
      - A reset of one side of the toggle crossing after an even number of
@@ -81,13 +81,13 @@ not built yet, the row says so.
      - scan_en held in both modes leaves the scan enable tree untimed, and
        scan_out had no output delay in func.
      - scan_en held only in func, scan ports constrained in both modes.
-     - early sign-off in both modes
+     - ``make early`` in both modes
    * - L5
      - moderate
      - A reset while the stage clock gates are closed never reaches the gated
        registers.
      - Every clock gate's enable is ORed with the domain's reset.
-     - ``reset_stalled``, four-state reset run
+     - ``reset_core`` (third reset), ``make reset-sim``
    * - B1
      - serious
      - The east region cannot hold the datapath with a channel per macro
@@ -95,30 +95,31 @@ not built yet, the row says so.
      - 256x32 macros stacked two high, pin edges paired across four shared
        channels, the region table with measured areas, each region at or
        under 70%.
-     - floorplan check after global placement
+     - ``make check-floorplan`` on the placed layout
    * - B2
      - serious
      - The 564 ps stage budget left out skew and clock derate.
      - Stage budget of about 470 ps derated (425 ps of logic).
-     - trial synthesis and placed timing
+     - trial synthesis and placed timing (runs place-6, place-7)
    * - B3
      - moderate
      - Hold at 1,800 SRAM inputs costs thousands of buffers if the SRAM clock
        pins are balanced or late.
      - SRAM clock pins 30 to 40 ps ahead of their registers.
-     - not built yet (clock tree)
+     - ``make clock-report``; open, 4 of 20 pins in the window (run route-5)
    * - B4
      - moderate
      - Over the macros only M6 runs east-west, and 800 read bits a tier
        leave too few tracks.
      - Read muxes in the channels, so one lane bus and one neighbor bus cross
        the macros.
-     - not built yet (global route)
+     - global route; open, 552 tracks of overflow (run route-5), the muxes are
+       not yet in the channels
    * - B5
      - moderate
      - IR drop fed at single points reaches 2.9 to 4.5%.
      - Bumps at a 50 um pitch per rail, each fed over its 16 um pad.
-     - not built yet (sign-off IR)
+     - not run yet (sign-off IR)
    * - S1
      - serious
      - A 128x128 CU must be written back whole before its start, so its own
@@ -132,13 +133,25 @@ not built yet, the row says so.
      - serious
      - No command marks the end of a CTU, so nothing triggers the copy to the
        line buffers, and the next CTU's row 127 replaces the bottom row first.
-     - CTU_END command. The copy runs after every earlier start has fetched,
-       and a later CTU's beats to the bottom rows are held until it is done.
-     - ``line_copy``
+     - CTU_END command. The copy runs once the earlier starts that read the
+       same line-buffer words have fetched them, and a later CTU's beats to
+       the bottom rows are held until it is done.
+     - ``early``
    * - S3
      - moderate
      - A reset pulse shorter than a reg_clk period resets only the clk half
        of a crossing.
-     - Minimum low time of four reg_clk periods with both clocks running,
-       in the interface document. Tested at that minimum.
-     - ``reset_core``, ``reset_reg``
+     - Minimum low time of four reg_clk periods (40 ns) with both clocks
+       running, in the interface document.
+     - ``reset_core``, ``reset_reg`` (pulses of 45 ns)
+   * - S4
+     - serious
+     - Found by the ``early`` run: a start of CTU k+1 waits for a held
+       bottom-row beat of its own CTU, the beat waits for the copy of CTU k,
+       and that CTU_END waited in command order behind the start. The block
+       stopped.
+     - CTU_END waits in slots of its own and overtakes starts that do not
+       read its line-buffer words. With four starts queued behind a held
+       beat the queue is full and CTU_END cannot be accepted, so the
+       interface document keeps a decoder rule for that case.
+     - ``early``; the fourth-start case has no directed test yet

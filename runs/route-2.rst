@@ -2,10 +2,10 @@ route-2: routed clock figures, and what crosses the macros
 ==========================================================
 
 These runs took the RTL of the registered command port (18,341 flops) to the
-final report with the tree of cts-2. Timing below is the project's own: the
-final DEF and SPEF read again at SS or FF alone, with ``constraints/ccp_func.sdc``.
-The flow's final report is not: it reads the SPEF once for two corners and
-showed no setup miss on route-2 where SS had 788 failing ends.
+final report with the tree of cts-2. Timing below is read again from the
+final DEF and the flow's SPEF at SS or at FF alone, with
+``constraints/ccp_func.sdc``. The flow's own final report loads both corners
+and reads the SPEF once, so its slack is not used here.
 
 Global route capacity and the macro tiers
 -----------------------------------------

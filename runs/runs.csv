@@ -14,3 +14,5 @@ route-2,final,-46.5,-10064.2,-3.0,268,0,32268,route-2.rst
 route-3,final,0.0,0.0,8.9,282,0,32160,route-2.rst
 route-4,final,0.0,0.0,7.3,998,0,32223,route-2.rst
 route-5,final,0.0,0.0,2.9,552,0,32391,route-2.rst
+route-6,gds,-0.3,-0.3,8.1,104,0,32279,route-6.rst
+ci-dry-1,final,-82.7,-605.1,8.3,411,0,32540,ci-dry-1.rst

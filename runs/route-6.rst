@@ -16,8 +16,8 @@ Results
 Setup at SS is sign-off's (``signoff run --only slack,electrical,clocks``),
 which extracts afresh: -0.3 ps at one scan input. The flow's final report
 read -6.3 ps at ``u_writeback.g_merge[0].data[42]``, and the flow's SPEF read
-at SS alone -10.4 ps at the same scan input and -6.3 ps at that register. Hold at FF
-is read from the flow's SPEF, the clock figures come from ``make
+at SS alone -10.4 ps at the same scan input and -6.3 ps at that register. Hold is
+sign-off's after the SDC fix below, the clock figures come from ``make
 clock-report``:
 
 ================================== ============ ============ =============
@@ -25,7 +25,7 @@ Figure                             route-5      route-6      target
 ================================== ============ ============ =============
 setup WNS, func at SS              0 ps         -0.3 ps      0
 setup failing ends, func at SS     0            1            0
-hold WNS, func at FF               +2.9 ps      +8.1 ps      0
+hold WNS, all modes and corners    --           +8.1 ps      0
 insertion delay incl. SRAM pins    407.9 ps     368.6 ps     380 ps
 skew over all clk sinks            120.3 ps     79.9 ps      60 ps
 register arrivals (1% to 99%)      --           308 to 352   --
@@ -74,4 +74,9 @@ The shift-mode hold misses all start at ``scan_en`` timed against ``reg_clk``
 and end at SE pins of ``clk`` registers: the shift SDC gave ``scan_en`` a delay
 against each clock and let each pair with the other clock's registers,
 although the two clocks are asynchronous there too. ``constraints/ccp_shift.sdc``
-now cuts those two pairings.
+now cuts those two pairings, and ``--only slack`` on the same layout then
+left the one setup miss::
+
+  OPEN  slack        35 of 36 items passed, 1222 s
+          fail setup/func/SS: -0.000344 ns (at least 0), scan_in[0] to u_writeback.luma_head_row[2]$_DFF_P_/SI; 1 of 39085 endpoints miss, by 0.000344 ns in all
+  figures: period_ns=0.6896 setup_slack_ns=-0.000344 hold_slack_ns=0.008075

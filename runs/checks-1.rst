@@ -11,7 +11,7 @@ Target          Time     Result
 =============== ======== ============================================================
 make scan-sim   70 s     17 of 17 chains pass, 256 bits checked per clk chain
 make reset-sim  1 s      fails: pred_comp and pred_last unknown after the first reset
-make equiv      30 s     equivalent, exit 0
+make equiv      30 s     proved, exit 0
 =============== ======== ============================================================
 
 Scan shift
@@ -74,25 +74,54 @@ Equivalence
 
 The reference is written from the RTL without ``scan_out``, the netlist is
 copied without that port, and the proof runs with ``scan_en`` at 0, both
-clocks listed and the synthesis stages as hints. The reference holds x
-(its findings name a constant and an index, and ``ccp_seq`` reads past the end
-of a three-entry array), so the job takes ``golden_x: dont_care``.
+clocks listed and the synthesis stages as hints. The RTL holds unknown values
+(a read past the end of a three-entry array in ``ccp_seq`` among them), so the
+proof lets an unknown of the RTL stand for any value of the netlist.
 
 Bad inputs:
 
-* A synthesized netlist with one inverter replaced by a buffer: NOT-EQUIVALENT
-  (exit 1) at ``pred_data[40]`` after 2 minutes, where the same netlist without
-  the change is proved in 30 s.
-* The routed layout of place-7 against the RTL as changed after its synthesis:
-  NOT-EQUIVALENT (exit 1) after 12 minutes, with 4,431 registers of the RTL
-  without a partner.
+* A synthesized netlist with one inverter replaced by a buffer fails (exit 1)
+  at ``pred_data[40]`` after 2 minutes, where the same netlist without the
+  change is proved in 30 s.
+* The routed layout of place-7 against the RTL as changed after its synthesis
+  fails (exit 1) after 12 minutes, with 4,431 registers of the RTL without a
+  partner.
+
+Routed layouts
+--------------
+
+The shift simulation passes all 17 chains on both routed layouts below, in
+100 s at 18,352 scan flops and 130 s at 18,341.
+
+A routed layout of 18,352 flops, in which the gate copies of
+``flow/cts_pre.tcl`` had split ``u_output.g_entry[1].u_entry_gate.u_icg`` into
+eight gates, was not proved. The check ended without an answer (exit 2) after
+15 minutes, because no relation between the registers of the two designs was
+found, and so it did with the settings that let copied gates pair or count as
+enables, and in the mode that lets the designs settle first. With both resets
+named it ran out of its budget at 44 minutes. A copy of that netlist in which
+the seven copies were joined back to their gate was proved in 33 s, and the
+test enables of all eight gates trace back to ``scan_en``, so the copies are
+the only thing that the proof cannot follow. The tool's lines are in
+``tools/log_excerpts.rst``.
+
+The newest routed layout has no gate copies. Its check fails (exit 1) because
+``ccp_seq`` changed after its synthesis: the synthesized netlist of the same
+run fails against the current RTL as well.
 
 Open
 ----
 
 * ``pred_comp`` and ``pred_last`` after reset, above.
-* The routed layout has not been checked since placement ran again; the
-  targets take it as soon as it is the newest database.
+* The equivalence of a routed layout with copies of clock gates, above. Until
+  the proof follows them, the check passes only on layouts without copies.
 * The equivalence check holds ``scan_en`` at 0, so it says nothing of the scan
   path, which only the shift simulation covers, and with ``control_rule: off``
   glitches and crossings go unchecked.
+
+Follow-up
+---------
+
+The reset run's finding was fixed in ``ccp_output``: ``pred_comp`` and
+``pred_last`` are held low while ``pred_valid`` is low. Both reset runs then
+passed, also in the CI run ci-dry-1, which proves the placed netlist in CI.

@@ -16,7 +16,7 @@ import yaml
 
 # Make-internal and per-run variables, which would change the key without
 # changing any result.
-VOLATILE = {"MAKEFLAGS", "MAKELEVEL", "MFLAGS", "MAKEOVERRIDES", "OLDPWD", "SHLVL", "_"}
+VOLATILE = {"RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V", "MAKEFLAGS", "MAKELEVEL", "MFLAGS", "MAKEOVERRIDES", "OLDPWD", "SHLVL", "_"}
 
 
 def stage_variables(stage, assignments):

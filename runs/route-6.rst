@@ -69,6 +69,11 @@ Sign-off
   FAIL  slack        32 of 36 items passed, 666 s
           fail setup/func/SS: -0.000344 ns (at least 0), scan_in[0] to u_writeback.luma_head_row[2]$_DFF_P_/SI; 1 of 39085 endpoints miss, by 0.000344 ns in all
           fail hold/shift/SS: -0.11722 ns (at least 0), scan_en to u_bank_line_cr.read_data[28]$_DFF_P_/SE; 1488 of 58133 endpoints miss, by 36.77 ns in all
+  PASS  clocks       16 of 16 items passed, 3812 s
+
+Its clock figures: mean latency 289.4 ps at SS, skew 61.2 ps between the
+registers' mid arrivals, registers on port paths within 45.3 ps of the mean,
+clock slew 36.7 ps at TT. The clocks group alone took 64 minutes.
 
 The shift-mode hold misses all start at ``scan_en`` timed against ``reg_clk``
 and end at SE pins of ``clk`` registers: the shift SDC gave ``scan_en`` a delay
@@ -80,3 +85,18 @@ left the one setup miss::
   OPEN  slack        35 of 36 items passed, 1222 s
           fail setup/func/SS: -0.000344 ns (at least 0), scan_in[0] to u_writeback.luma_head_row[2]$_DFF_P_/SI; 1 of 39085 endpoints miss, by 0.000344 ns in all
   figures: period_ns=0.6896 setup_slack_ns=-0.000344 hold_slack_ns=0.008075
+
+Open
+----
+
+* Skew over all clk sinks, 79.9 ps against 60: the registers alone spread
+  over 65 ps once routed.
+* Ten SRAM clock pins outside 30 to 40 ps ahead, by 1 to 7 ps.
+* 104 tracks of global-route overflow, nearly all in the spine.
+* Five data pins at up to 122.6 ps of slew against 120.
+* 10,460 hold cells, 7,809 of the pins they reach being scan inputs: the
+  chains are stitched by place before the tree, so neighbours in a chain can
+  sit on branches far apart in arrival. Stitching them again by clock leaf
+  after the tree is not done.
+* The setup miss of ``scan_in[0]``, whose first flop is held late by hold
+  buffers against the port's zero minimum delay.

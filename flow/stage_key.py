@@ -2,9 +2,11 @@
 """Content key of one flow stage: stage_key.py STAGE KEY VARS FILE...
 
 The key is a SHA-256 over the given files and over the flow variables that
-the stage reads, as the flow's variables.yaml assigns them to stages.
-Variables that it does not list are the project's own and count for every
-stage. KEY is rewritten only when the key changes, so make sees a new time
+the stage reads, as the flow's variables.yaml assigns them to stages. Of the
+variables that it does not list, only those that the project's settings name
+(flow/config.mk and the tool include) count, for every stage: the rest of the
+environment, such as a THREADS given on make's command line, changes no
+result. KEY is rewritten only when the key changes, so make sees a new time
 stamp only then.
 """
 import hashlib
@@ -14,21 +16,36 @@ import sys
 
 import yaml
 
-# Make-internal and per-run variables, which would change the key without
-# changing any result.
-VOLATILE = {"RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V", "MAKEFLAGS", "MAKELEVEL", "MFLAGS", "MAKEOVERRIDES", "OLDPWD", "SHLVL", "_"}
+# The flow's globs of its own results folder, which change once a stage has
+# written its files and would key every stage anew, and make's thread count,
+# which the flow keys as NUM_CORES.
+VOLATILE = {"RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V", "THREADS"}
+
+PROJECT_SETTINGS = ["flow/config.mk", "tools/tools.mk"]
+
+
+def project_names():
+    names = set()
+    for path in PROJECT_SETTINGS:
+        with open(path) as settings:
+            names.update(re.findall(r"\b[A-Z][A-Z0-9_]+\b", settings.read()))
+    return names
 
 
 def stage_variables(stage, assignments):
     table_path = os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")
     with open(table_path) as table_file:
         table = yaml.safe_load(table_file)
+    own = project_names()
     chosen = []
     for name, value in sorted(assignments.items()):
         if name in VOLATILE:
             continue
-        stages = table.get(name, {}).get("stages")
-        if stages and "All stages" not in stages and stage not in stages:
+        if name in table:
+            stages = table[name].get("stages")
+            if stages and "All stages" not in stages and stage not in stages:
+                continue
+        elif name not in own:
             continue
         chosen.append(f"{name}={value}")
     return chosen

@@ -135,6 +135,10 @@ module ccp_tb;
   bit pred_force_low = 0;
   int conv_index = 0;
   bit conv_presenting = 0;
+  int conv_latency = 0;
+  int conv_allowed = 0;
+  int conv_release_count [$];
+  int conv_release_cycle [$];
   logic previous_valid = 0;
   logic previous_ready = 0;
   logic [79:0] previous_data = '0;
@@ -170,12 +174,18 @@ module ccp_tb;
     return {"[", text, "]"};
   endfunction
 
-  // clocks
+  // clocks; clk stops low while clk_stopped is set
+  bit clk_stopped = 0;
+
   initial begin
     clk = 0;
     period_ns = 0.6896;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -254,6 +264,8 @@ module ccp_tb;
       end else begin
         b.expected = s;
         b.accept_cycle = cycle;
+        conv_release_count.push_back(s.first_beat + s.beat_count);
+        conv_release_cycle.push_back(cycle + conv_latency);
         starts_checked++;
         for (int n = 0; n < s.beat_count; n++) begin
           e = new();
@@ -350,7 +362,7 @@ module ccp_tb;
       luma_stall_cycles++;
     if (running && !window && rec_chroma_valid && !rec_chroma_ready)
       chroma_stall_cycles++;
-    // the interface document keeps every ready low one edge longer than the specification asks
+    // readies that rise before the third edge after release, which only the interface tables exclude
     if (running && !core_in_reset && cycle == core_release_cycle + 3 && !late_ready_noted &&
         (cmd_ready || rec_luma_ready || rec_chroma_ready || conv_ready)) begin
       late_ready_noted = 1;
@@ -459,8 +471,14 @@ module ccp_tb;
     if (dec.command_busy)
       cmd_data <= dec.command_current.data;
 
-    // conventional prediction, an endless stream counted from the last core reset
-    if (!conv_presenting && !core_in_reset && running && cycle >= conv_hold_until)
+    // Conventional prediction, an endless stream counted from the last core reset. With a latency
+    // set, a start's conventional beats come only that many cycles after the start is accepted.
+    while (conv_release_cycle.size() > 0 && conv_release_cycle[0] <= cycle) begin
+      conv_allowed = conv_release_count.pop_front();
+      void'(conv_release_cycle.pop_front());
+    end
+    if (!conv_presenting && !core_in_reset && running && cycle >= conv_hold_until &&
+        (conv_latency == 0 || conv_index < conv_allowed))
       conv_presenting = 1;
     conv_valid <= conv_presenting;
     conv_data <= conv_source.beat(conv_index);
@@ -542,6 +560,46 @@ module ccp_tb;
     command_hold = 0;
   endtask
 
+  // a configuration write with clk stopped is acknowledged only after clk runs again
+  task automatic reg_write_clock_stopped(int address, logic [31:0] value);
+    int count;
+
+    command_hold = 1;
+    wait_command_port();
+    clk_stopped = 1;
+    @(posedge reg_clk);
+    reg_req <= 1;
+    reg_write <= 1;
+    reg_addr <= 4'(address);
+    reg_wdata <= value;
+    repeat (20) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("write of address %0d acknowledged while clk is stopped", address));
+    end
+    clk_stopped = 0;
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while (reg_ack !== 1'b1 && count < 400);
+    if (count > 10)
+      fail($sformatf("write of address %0d acknowledged %0d reg_clk edges after clk started again", address, count - 1));
+    else
+      other_checks++;
+    reg_req <= 0;
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while (reg_ack !== 1'b0 && count < 400);
+    if (address == 0)
+      model.set_control(value);
+    else
+      model.set_picture_width(value);
+    command_hold = 0;
+  endtask
+
   task automatic reg_read_check(int address, logic [31:0] value, string what);
     logic [31:0] data;
 
@@ -582,6 +640,9 @@ module ccp_tb;
     expected.delete();
     conv_index = 0;
     conv_presenting = 0;
+    conv_allowed = 0;
+    conv_release_count.delete();
+    conv_release_cycle.delete();
     model.core_reset();
   endtask
 
@@ -731,6 +792,22 @@ module ccp_tb;
     dec.gen_row = 1;
     dec.random_ctu(0, 70, 10);
     wait_idle(20);
+
+    // The conventional predictor then delivers each start's beats 40 cycles after the start, and the
+    // Cr start trails its Cb start by 28 to 40 cycles. The first beat of each Cr pass stalls for its
+    // conventional beat, each time with the last Cb beats at another distance ahead of it.
+    luma_gap_pct = 0;
+    chroma_gap_pct = 0;
+    command_gap_pct = 0;
+    conv_gap_pct = 0;
+    pred_stall_pct = 0;
+    conv_latency = 40;
+    dec.push_other(64, 0, 64, 24);
+    for (int delay = 28; delay <= 40; delay++) begin
+      void'(dec.push_tscpm(64 + (delay % 8) * 8, 8 * (delay / 8), 8, 8, 0, -1, -1, dec.texture(dec.gen_style)));
+      dec.command_queue[$].delay = delay;
+      wait_idle(20);
+    end
     check_status();
   endtask
 
@@ -744,22 +821,28 @@ module ccp_tb;
     void'(dec.push_tscpm(128, 0, 64, 64, 0, -1, -1, dec.texture(dec.gen_style)));
     dec.push_ctu_end(2, 0);
 
+    // TSCPM_L on 4-high blocks at the left edges of CTUs 1 and 2 reads every row of both store sets
     dec.gen_row = 1;
     void'(dec.push_tscpm(0, 0, 64, 64, 2, -1, -1, dec.texture(dec.gen_style)));
     dec.push_ctu_end(0, 0);
-    dec.quad_ctu(1, 32);
+    for (int y = 0; y < 64; y += 4)
+      void'(dec.push_tscpm(64, y, 4, 4, 1, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_other(68, 0, 28, 64);
+    void'(dec.push_tscpm(96, 0, 32, 32, 2, -1, -1, dec.texture(dec.gen_style)));
+    void'(dec.push_tscpm(96, 32, 32, 32, 0, -1, -1, dec.texture(dec.gen_style)));
     dec.push_ctu_end(1, 0);
     for (int x = 128; x < 192; x += 8) begin
       if (x % 16 == 0) begin
-        void'(dec.push_tscpm(x, 0, 4, 4, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+        void'(dec.push_tscpm(x, 0, 4, 4, (x == 128) ? 1 : dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
         void'(dec.push_tscpm(x + 4, 0, 4, 4, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
-        void'(dec.push_tscpm(x, 4, 8, 4, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+        void'(dec.push_tscpm(x, 4, 8, 4, (x == 128) ? 1 : dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
       end else begin
         void'(dec.push_tscpm(x, 0, 8, 8, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
       end
     end
     for (int y = 8; y < 64; y += 8) begin
-      void'(dec.push_tscpm(128, y, 4, 8, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
+      void'(dec.push_tscpm(128, y, 4, 4, 1, -1, -1, dec.texture(dec.gen_style)));
+      void'(dec.push_tscpm(128, y + 4, 4, 4, 1, -1, -1, dec.texture(dec.gen_style)));
       void'(dec.push_tscpm(132, y, 4, 8, dec.rng.range(0, 3), -1, -1, dec.texture(dec.gen_style)));
       dec.push_other(136, y, 8, 8);
     end
@@ -835,6 +918,107 @@ module ccp_tb;
     check_status();
   endtask
 
+  task automatic run_ctu_end();
+    tb_block first_cr;
+    tb_block behind [$];
+    tb_block reader;
+    tb_command ctu_end_held;
+    tb_command ctu_end_late;
+    tb_command start;
+    int luma_top_right;
+    int luma_lower_left;
+    int held_luma;
+    int held_cb;
+    int end_cycle;
+
+    reg_write_config(1, 256);
+    dec.gen_row = 0;
+
+    // CTU 0 with a lone Cb start, after which each Cb start is queued right behind another block's Cr start
+    dec.push_other(0, 0, 32, 32);
+    dec.gen_cr_start = 0;
+    void'(dec.push_tscpm(32, 0, 32, 32, 0, -1, -1, dec.texture(dec.gen_style)));
+    dec.gen_cr_start = 1;
+    dec.push_other(0, 32, 64, 32);
+    dec.push_ctu_end(0, 0);
+    ctu_end_held = dec.floating_queue[$];
+
+    // CTU 1: the luma of two blocks goes ahead of the bottom-row beats of a third, held until CTU_END 0
+    void'(dec.push_tscpm(64, 0, 32, 32, 0, -1, -1, dec.texture(dec.gen_style)));
+    first_cr = dec.blocks[$];
+    luma_top_right = dec.emit_luma(dec.texture(dec.gen_style), 96, 0, 32, 32, dec.last_start_mark);
+    luma_lower_left = dec.emit_luma(dec.texture(dec.gen_style), 64, 32, 16, 16, 0);
+    held_luma = dec.emit_luma(dec.texture(dec.gen_style), 64, 48, 16, 16, 0);
+    held_cb = dec.emit_chroma(0, dec.texture(dec.gen_style), 64, 48, 16, 16, dec.last_start_mark);
+    void'(dec.emit_chroma(1, dec.texture(dec.gen_style), 64, 48, 16, 16, 0));
+
+    // three starts of those two blocks behind the held beats, CTU_END 0, then the fourth start
+    dec.gen_skip_luma = 1;
+    behind.push_back(dec.push_tscpm(96, 0, 32, 32, 2, -1, -1, null));
+    behind.push_back(dec.blocks[$]);
+    start = dec.command_queue[$ - 1];
+    dec.add_wait(start, first_cr.done_mark);
+    dec.add_wait(start, luma_top_right);
+    dec.add_wait(start, held_luma);
+    dec.add_wait(start, held_cb);
+    behind.push_back(dec.push_tscpm(64, 32, 16, 16, 1, -1, -1, null));
+    start = dec.command_queue[$ - 1];
+    dec.add_wait(start, luma_lower_left);
+    dec.add_wait(ctu_end_held, start.mark);
+    dec.add_wait(dec.command_queue[$], ctu_end_held.mark);
+    dec.gen_skip_luma = 0;
+    dec.push_other(80, 32, 16, 32);
+    void'(dec.push_tscpm(96, 32, 32, 32, 0, -1, -1, dec.texture(dec.gen_style)));
+
+    // The copy reads the bottom row left to right, so CTU_END 1 right behind these partial beats comes
+    // while the leftmost still waits for its bank. Row 1 repeats it for the other CTU_END slot.
+    dec.rewrite_bottom_luma(1);
+    dec.push_ctu_end(1, 0);
+
+    // row 1 reads both copies
+    dec.gen_row = 1;
+    void'(dec.push_tscpm(0, 0, 16, 16, 2, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_other(16, 0, 48, 16);
+    dec.push_other(0, 16, 64, 48);
+    dec.rewrite_bottom_luma(0);
+    dec.push_ctu_end(0, 0);
+    for (int x = 64; x < 76; x += 4)
+      void'(dec.push_tscpm(x, 0, 4, 4, 2, -1, -1, dec.texture(dec.gen_style)));
+    dec.push_other(76, 0, 52, 4);
+    dec.push_other(64, 4, 64, 60);
+    dec.push_ctu_end(1, 0);
+    ctu_end_late = dec.floating_queue[$];
+
+    // Row 2: a start at the top of CTU 1 goes ahead of CTU_END 1 of row 1 and reads the copy of row 0.
+    // Its Cb start takes the fourth place of the command queue and waits behind a long pass when that
+    // CTU_END comes, so the copy waits for its fetch.
+    dec.gen_row = 2;
+    void'(dec.push_tscpm(0, 0, 32, 32, 2, -1, -1, dec.texture(dec.gen_style)));
+    if (dec.block_count % 4 != 3)
+      fail("bench: the start ahead of CTU_END 1 does not take the fourth queue place");
+    dec.gen_line_wait = 0;
+    reader = dec.push_tscpm(64, 0, 8, 8, 2, 1, -1, dec.texture(dec.gen_style));
+    dec.gen_line_wait = 1;
+    dec.add_wait(ctu_end_late, dec.command_queue[$].mark);
+    void'(dec.push_tscpm(96, 0, 8, 8, 2, -1, -1, dec.texture(dec.gen_style)));
+    wait_idle(20);
+
+    // the copy of CTU 0 overtakes the three starts behind the held beats
+    end_cycle = dec.mark_done[ctu_end_held.mark];
+    foreach (behind[n]) begin
+      if (behind[n].accept_cycle >= end_cycle || behind[n].first_cycle <= end_cycle)
+        fail($sformatf("%s accepted at cycle %0d, first beat at %0d, against CTU_END 0 at %0d", behind[n].describe(),
+                       behind[n].accept_cycle, behind[n].first_cycle, end_cycle));
+      else
+        other_checks++;
+    end
+    $display("ctu_end: CTU_END 0 accepted at cycle %0d, the third start behind the held beats at %0d, their first beats at %0d to %0d",
+             end_cycle, behind[2].accept_cycle, behind[0].first_cycle, behind[2].first_cycle);
+    $display("ctu_end: the start ahead of CTU_END 1 of row 1 accepted at cycle %0d, that CTU_END at %0d, its first beat at %0d",
+             reader.accept_cycle, dec.mark_done[ctu_end_late.mark], reader.first_cycle);
+    check_status();
+  endtask
+
   task automatic run_registers();
     logic [31:0] unused;
 
@@ -856,6 +1040,9 @@ module ccp_tb;
     reg_write_config(1, 32'hFFFF_FFFF);
     reg_read_check(1, 32'h3FFF, "PIC_WIDTH upper bits");
     reg_write_config(1, 32'd8192);
+    reg_write_clock_stopped(0, 32'd1);
+    reg_read_check(0, 32'd1, "CONTROL written with clk stopped");
+    reg_write_config(0, 32'd3);
     for (int a = 2; a < 16; a++)
       reg_access(1, a, 32'hA5A5_5A5A, unused);
     reg_read_check(0, 32'd3, "CONTROL after writes elsewhere");
@@ -1132,6 +1319,7 @@ module ccp_tb;
       "ctu_edges": run_ctu_edges();
       "writeback": run_writeback();
       "early": run_early();
+      "ctu_end": run_ctu_end();
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();

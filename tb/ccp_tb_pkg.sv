@@ -205,6 +205,8 @@ package ccp_tb_pkg;
     bit gen_count_only = 0;
     int gen_style = -1;
     bit gen_bottom_wait = 1;
+    bit gen_line_wait = 1;
+    bit gen_cr_start = 1;
     int cb_mark [int];
     int cr_mark [int];
     bit luma_decoded [int];
@@ -216,25 +218,6 @@ package ccp_tb_pkg;
     function new(int run_seed);
       seed = run_seed;
       rng = new(run_seed);
-      next_mark = 0;
-      gen_row = 0;
-      block_count = 0;
-      last_start_mark = 0;
-      last_ctu_end_mark = 0;
-      gen_pattern = 0;
-      gen_random_pattern = 0;
-      gen_junk = 0;
-      gen_drop_pct = 0;
-      gen_recon = 1;
-      gen_command_delay = 0;
-      gen_cr_after_cb_done = 0;
-      gen_skip_luma = 0;
-      gen_count_only = 0;
-      gen_style = -1;
-      gen_bottom_wait = 1;
-      luma_busy = 0;
-      chroma_busy = 0;
-      command_busy = 0;
     endfunction
 
     // marks
@@ -559,7 +542,8 @@ package ccp_tb_pkg;
       return t;
     endfunction
 
-    // a TSCPM block: its luma, the Cb and Cr starts, then their reconstruction; returns the Cb start
+    // a TSCPM block: its luma, the Cb and Cr starts, then their reconstruction; returns the Cb start.
+    // Without gen_cr_start the Cr samples are written back as another mode's, so the Cb start stands alone.
     function tb_block push_tscpm(int x, int y, int width, int height, int mode_field, int top_choice,
                                            int left_choice, tb_texture luma_texture);
       bit top, left;
@@ -569,12 +553,14 @@ package ccp_tb_pkg;
       tb_beat b;
       int halves;
       int key;
+      int starts;
 
       top = (top_choice < 0) ? (top_decoded(x, y, width) && !rng.chance(gen_drop_pct)) : 1'(top_choice);
       left = (left_choice < 0) ? (left_decoded(x, y, height) && !rng.chance(gen_drop_pct)) : 1'(left_choice);
       luma_mark = gen_skip_luma ? 0 : emit_luma(luma_texture, x, y, width, height, last_start_mark);
+      starts = gen_cr_start ? 2 : 1;
 
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < starts; k++) begin
         pair[k] = new();
         pair[k].number = block_count;
         block_count++;
@@ -603,7 +589,7 @@ package ccp_tb_pkg;
         add_wait(c, luma_mark);
         if (top) begin
           if (y == 0) begin
-            if (ctu_end_mark.exists((gen_row - 1) * 64 + x / 64))
+            if (gen_line_wait && ctu_end_mark.exists((gen_row - 1) * 64 + x / 64))
               add_wait(c, ctu_end_mark[(gen_row - 1) * 64 + x / 64]);
           end else begin
             for (int i = 0; i < width; i++)
@@ -622,7 +608,7 @@ package ccp_tb_pkg;
         command_queue.push_back(c);
       end
 
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < starts; k++) begin
         if (!pair[k].recon)
           continue;
         halves = (width == 4) ? 2 : 1;
@@ -648,6 +634,8 @@ package ccp_tb_pkg;
           end
         end
       end
+      if (!gen_cr_start)
+        void'(emit_chroma(1, texture(gen_style), x, y, width, height, last_start_mark));
       return pair[0];
     endfunction
 
@@ -656,6 +644,22 @@ package ccp_tb_pkg;
       void'(emit_luma(texture(gen_style), x, y, width, height, last_start_mark));
       void'(emit_chroma(0, texture(gen_style), x, y, width, height, last_start_mark));
       void'(emit_chroma(1, texture(gen_style), x, y, width, height, last_start_mark));
+    endfunction
+
+    // the bottom luma row of a CTU written again, right to left in partial beats, after the last chroma beat
+    function void rewrite_bottom_luma(int ctu);
+      tb_texture t;
+      logic [159:0] data;
+      int wait_mark;
+
+      t = texture(0);
+      wait_mark = chroma_tail_mark();
+      for (int segment = 8 * ctu + 7; segment >= 8 * ctu; segment--) begin
+        for (int s = 0; s < 16; s++)
+          data[10 * s +: 10] = 10'(t.value(16 * segment + s, 0));
+        void'(add_beat(1, 0, 127, segment, 16'h0FF0, data, wait_mark));
+        wait_mark = 0;
+      end
     endfunction
 
     function void push_command(logic [63:0] data);

@@ -503,6 +503,15 @@ module ccp_tb;
 
   // register port, four-phase
   // acknowledge within 4 edges of the request (8 for a configuration write) and release within 4
+  // reg_clk edges until reg_ack reaches level, at most 400
+  task automatic wait_ack(logic level, output int count);
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while (reg_ack !== level && count < 400);
+  endtask
+
   task automatic reg_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata);
     int count;
     int limit;
@@ -512,11 +521,7 @@ module ccp_tb;
     reg_write <= write;
     reg_addr <= 4'(address);
     reg_wdata <= wdata;
-    count = 0;
-    do begin
-      @(posedge reg_clk);
-      count++;
-    end while (reg_ack !== 1'b1 && count < 400);
+    wait_ack(1'b1, count);
     if (count >= 400)
       fail($sformatf("register %s of address %0d got no acknowledge", write ? "write" : "read", address));
     limit = (write && address < 2) ? 10 : 6;
@@ -525,11 +530,7 @@ module ccp_tb;
                      address, count - 1));
     rdata = reg_rdata;
     reg_req <= 0;
-    count = 0;
-    do begin
-      @(posedge reg_clk);
-      count++;
-    end while (reg_ack !== 1'b0 && count < 400);
+    wait_ack(1'b0, count);
     if (count >= 400)
       fail($sformatf("reg_ack of address %0d never fell", address));
     else if (count > 6)
@@ -578,21 +579,13 @@ module ccp_tb;
         fail($sformatf("write of address %0d acknowledged while clk is stopped", address));
     end
     clk_stopped = 0;
-    count = 0;
-    do begin
-      @(posedge reg_clk);
-      count++;
-    end while (reg_ack !== 1'b1 && count < 400);
+    wait_ack(1'b1, count);
     if (count > 10)
       fail($sformatf("write of address %0d acknowledged %0d reg_clk edges after clk started again", address, count - 1));
     else
       other_checks++;
     reg_req <= 0;
-    count = 0;
-    do begin
-      @(posedge reg_clk);
-      count++;
-    end while (reg_ack !== 1'b0 && count < 400);
+    wait_ack(1'b0, count);
     if (address == 0)
       model.set_control(value);
     else
@@ -1191,21 +1184,13 @@ module ccp_tb;
     reg_rst_n = 1;
     regs_in_reset = 0;
     reg_release_cycle = reg_cycle;
-    count = 0;
-    do begin
-      @(posedge reg_clk);
-      count++;
-    end while (reg_ack !== 1'b1 && count < 400);
+    wait_ack(1'b1, count);
     if (reg_ack !== 1'b1 || reg_rdata !== 32'h4D435001)
       fail($sformatf("request held over the register reset: ack %0d data %h", reg_ack, reg_rdata));
     else
       other_checks++;
     reg_req <= 0;
-    count = 0;
-    do begin
-      @(posedge reg_clk);
-      count++;
-    end while (reg_ack !== 1'b0 && count < 400);
+    wait_ack(1'b0, count);
   endtask
 
   task automatic run_reset_reg();

@@ -21,3 +21,8 @@ FLOW_TOOL_VARIABLES += CLOCK_TRUNK_TCL=$(abspath $(CLOCK_TRUNK_HOOK))
 # pictures: laypnr draws none, so the open OpenROAD reads the DEF
 IMAGE_TOOL := openroad
 IMAGE_RUN   = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -exit
+
+# laypnr's repair on extracted wires, with incremental routing, ahead of the
+# final report (flow/final_pre.tcl)
+ROUTED_ECO_HOOK := tools/routed_eco.tcl
+FLOW_TOOL_VARIABLES += ROUTED_ECO_TCL=$(abspath $(ROUTED_ECO_HOOK))

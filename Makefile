@@ -89,7 +89,7 @@ check-floorplan: $(CHECK_DEF) $(VARS)
 
 # sign-off's early checks (constraints, taps) on the placed DEF
 early: $(WORK)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/early
 
 # clock tree
 $(KEYS)/cts: $(VARS) $(RESULTS)/3_place.odb FORCE
@@ -109,7 +109,7 @@ $(RESULTS)/5_route.odb: $(KEYS)/route
 
 # fill, final reports and the merged GDS
 $(KEYS)/final: $(VARS) $(RESULTS)/5_route.odb FORCE
-	@$(KEY) final $@ $(VARS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_pre.tcl
+	@$(KEY) final $@ $(VARS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_pre.tcl $(ROUTED_ECO_HOOK) $(CLOCK_TRUNK_HOOK)
 
 $(RESULTS)/6_final.odb: $(KEYS)/final
 	$(FLOW) do-final
@@ -144,8 +144,13 @@ check-derates:
 	tclsh scripts/check_derates.tcl constraints/ccp_func.sdc constraints/ccp_shift.sdc constraints/ccp_layout.sdc
 
 # supply bump sites for sign-off's drop analysis
+# supply bump sites for sign-off's drop analysis, held to the committed copy
+# that the sign-off configuration includes
 power-sources:
 	tclsh scripts/power_sources.tcl $(FINAL_DEF) $(WORK)/power_sources.toml
+	@cmp -s $(WORK)/power_sources.toml signoff/ccp.power.toml || \
+	  { echo "FAIL power-sources: signoff/ccp.power.toml differs from the sites of this layout ($(WORK)/power_sources.toml)"; exit 1; }
+	@echo "PASS power-sources: signoff/ccp.power.toml holds the sites of this layout"
 
 clean:
 	rm -rf $(WORK)
@@ -196,9 +201,9 @@ equiv: check-netlist $(VARS)
 route-check: $(RESULTS)/6_final.odb
 	tclsh scripts/check_route.tcl $(LOGS)/5_2_route.json $(LOGS)/6_report.json signoff/pending
 
-# function as sign-off judges it: lock, design, bench and mutants
+# function as sign-off judges it: lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # continuous integration: function, the flow at full size through detailed
 # routing, the early sign-off on the placed layout and the project's checks.
@@ -210,4 +215,25 @@ ci: function
 	$(MAKE) reset-sim
 	$(MAKE) scan-sim equiv CHECK_ODB=$(RESULTS)/3_place.odb
 
-.PHONY: route-check function ci
+.PHONY: route-check function ci coverage signoff
+
+# line and branch coverage of the RTL by all bench runs, as sign-off judges it
+coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
+
+# the whole sign-off of the routed layout in both modes at every corner, then
+# the project's own checks of the same layout. Every step runs, and the target
+# fails if any of them failed. Sign-off's equiv and rtl checks prove the
+# routed netlist; the project's own proof takes the placed one, since on the
+# routed netlist it ends without an answer where the tree copied clock gates.
+# Sign-off runs on 4 cores, since it holds about 36 GB at this size.
+SIGNOFF_THREADS ?= 4
+signoff: final gds
+	@status=0; \
+	$(MAKE) power-sources || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) -k clock-report check-clock-layers check-vt-share check-derates route-check reset-sim || status=1; \
+	$(MAKE) -k scan-sim CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k equiv CHECK_ODB=$(RESULTS)/3_place.odb || status=1; \
+	echo "make signoff: exit $$status"; exit $$status

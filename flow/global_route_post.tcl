@@ -1,8 +1,7 @@
 # The SRAM clock pins are tuned again on the global routes. Their estimates
 # came within 4 ps of the extracted layout, where those of the placement had
 # missed by up to 70 ps (route-2). Setup, hold and slew are then repaired
-# once more, since hold buffers added after the last slew repair broke the
-# 120 ps limit on a few nets.
+# once more.
 source [file join [file dirname [info script]] sram_clock.tcl]
 set ::ccp::wires global
 
@@ -30,9 +29,20 @@ dict for {name registers} $macro_registers {
     $name $arrival [expr {$arrival - [ccp::mean_late $registers]}] [llength $registers]]
 }
 
+# Slew is repaired first and last with a 10% margin, since extraction put
+# five routed pins of route-6 up to 2.2% over the limit. Slew buffers that
+# come after the last timing repair cost setup: on ci-dry-1 two weak ones on
+# the write enable of a line bank took 150 ps. So timing is repaired after
+# each slew repair.
+set ::env(SLEW_MARGIN) 10
+# Setup read 16 ps worse on the routed layout than on the global routes
+# (run route-8), so these repairs aim 20 ps above the clock.
+set ::env(SETUP_SLACK_MARGIN) 20
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper
 repair_design_helper
+repair_timing_helper
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

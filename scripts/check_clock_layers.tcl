@@ -142,9 +142,9 @@ set columns {}
 foreach port $ports {
   lappend columns [list $port trunk] [list $port leaf]
 }
-set rule "======= [join [lrepeat [llength $columns] ============] { }]"
+set rule "======= [join [lrepeat [llength $columns] ==============] { }]"
 puts $table $rule
-puts $table [format "%-7s %s" Layer [join [lmap column $columns {format %12s [join $column " "]}] " "]]
+puts $table [format "%-7s %s" Layer [join [lmap column $columns {format %14s [join $column " "]}] " "]]
 puts $table $rule
 set totals [lrepeat [llength $columns] 0.0]
 foreach layer $layers {
@@ -156,12 +156,12 @@ foreach layer $layers {
       set value [dict get $length [list {*}$column $layer]]
     }
     lset totals $index [expr {[lindex $totals $index] + $value}]
-    lappend row [format %12.1f $value]
+    lappend row [format %14.1f $value]
     incr index
   }
   puts $table [format "%-7s %s" $layer [join $row " "]]
 }
-puts $table [format "%-7s %s" total [join [lmap value $totals {format %12.1f $value}] " "]]
+puts $table [format "%-7s %s" total [join [lmap value $totals {format %14.1f $value}] " "]]
 puts $table $rule
 close $table
 

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KEY = $(PYTHON_EXE) flow/stage_key.py
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place cts route final gds check-floorplan early clean FORCE \
+.PHONY: synth floorplan place cts route final gds image check-floorplan early clean FORCE \
   clock-report check-clock-layers check-vt-share check-derates power-sources
 .DELETE_ON_ERROR:
 
@@ -120,6 +120,11 @@ $(WORK)/6_final.def: $(RESULTS)/6_final.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW) do-gds
+
+# picture of the routed layout; doc/layout.png is a copy
+image: $(WORK)/6_final.png
+$(WORK)/6_final.png: $(WORK)/6_final.def flow/layout_image.tcl
+	. $(VARS) && DEF_FILE=$< IMAGE_FILE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS)/6_final_image.log
 
 # Checks of the final layout as it stands; they rebuild nothing, and fail on
 # a missing file.
@@ -228,7 +233,7 @@ coverage:
 # routed netlist it ends without an answer where the tree copied clock gates.
 # Sign-off runs on 4 cores, since it holds about 36 GB at this size.
 SIGNOFF_THREADS ?= 4
-signoff: final gds
+signoff: final gds image
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) || status=1; \

@@ -95,7 +95,8 @@ not built yet, the row says so.
      - 256x32 macros stacked two high, pin edges paired across four shared
        channels, the region table with measured areas, each region at or
        under 70%.
-     - ``make check-floorplan`` on the placed layout
+     - ``make check-floorplan``: met on the placed layout; on the routed
+       layout of route-9 five channels stand at 75 to 82% after repair
    * - B2
      - serious
      - The 564 ps stage budget left out skew and clock derate.
@@ -106,20 +107,23 @@ not built yet, the row says so.
      - Hold at 1,800 SRAM inputs costs thousands of buffers if the SRAM clock
        pins are balanced or late.
      - SRAM clock pins 30 to 40 ps ahead of their registers.
-     - ``make clock-report``; open, 4 of 20 pins in the window (run route-5)
+     - ``make clock-report``; open, 13 of 20 pins in the window, the others
+       19 to 29 ps ahead (run route-9)
    * - B4
      - moderate
      - Over the macros only M6 runs east-west, and 800 read bits a tier
        leave too few tracks.
      - Read muxes in the channels, so one lane bus and one neighbor bus cross
        the macros.
-     - global route; open, 552 tracks of overflow (run route-5), the muxes are
-       not yet in the channels
+     - global route; open, 67 tracks over the adjusted capacity, all in and
+       beside the spine, with free tracks on every edge (run route-9); the
+       muxes are not yet in the channels
    * - B5
      - moderate
      - IR drop fed at single points reaches 2.9 to 4.5%.
      - Bumps at a 50 um pitch per rail, each fed over its 16 um pad.
-     - not run yet (sign-off IR)
+     - sign-off ir; open, 84.7% on VDD and 32.5% on VSS at SRAM supply pins
+       (run route-9), since the grid lacks core-wide M8 straps
    * - S1
      - serious
      - A 128x128 CU must be written back whole before its start, so its own
@@ -154,4 +158,5 @@ not built yet, the row says so.
        read its line-buffer words. With four starts queued behind a held
        beat the queue is full and CTU_END cannot be accepted, so the
        interface document keeps a decoder rule for that case.
-     - ``early``; the fourth-start case has no directed test yet
+     - ``early``; ``ctu_end`` for the fourth start behind held beats of both
+       ports

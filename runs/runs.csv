@@ -16,3 +16,7 @@ route-4,final,0.0,0.0,7.3,998,0,32223,route-2.rst
 route-5,final,0.0,0.0,2.9,552,0,32391,route-2.rst
 route-6,gds,-0.3,-0.3,8.1,104,0,32279,route-6.rst
 ci-dry-1,final,-82.7,-605.1,8.3,411,0,32540,ci-dry-1.rst
+route-7,gds,-82.7,-605.1,8.3,179,0,32540,route-9.rst
+route-8,final,-5.7,-7.2,8.0,106,0,,route-9.rst
+route-9,gds,2.2,0.0,10.1,67,0,32593,route-9.rst
+ci-dry-2,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst

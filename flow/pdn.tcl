@@ -30,3 +30,16 @@ add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 2
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+# M8 straps across the core, in a second pass. In the core grid above they
+# made the grid builder ask for M8 over every row between the macros, which
+# it could not repair (PDN-0179), so the rows keep their stacks to M9 and the
+# M8 straps join only the M9 straps. They spread each bump's current across
+# the M9 straps, which run one way only: without them the drop reached 85% at
+# an SRAM on route-9, with 30 mA on one M9 strap between bump columns.
+pdngen
+pdngen -reset
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 8.1
+add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $stack_cut_pitch

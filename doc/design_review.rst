@@ -122,8 +122,8 @@ not built yet, the row says so.
      - moderate
      - IR drop fed at single points reaches 2.9 to 4.5%.
      - Bumps at a 50 um pitch per rail, each fed over its 16 um pad.
-     - sign-off ir; open, 84.7% on VDD and 32.5% on VSS at SRAM supply pins
-       (run route-9), since the grid lacks core-wide M8 straps
+     - sign-off ir; open, 50.7% on VDD and 32.3% on VSS at SRAM supply pins
+       with M8 straps across the core (run route-10; 84.7% without them)
    * - S1
      - serious
      - A 128x128 CU must be written back whole before its start, so its own

@@ -10,7 +10,8 @@ three, so they differ in the global-route repair and in the final stage only.
   margin of 10%.
 * route-9 adds a setup margin of 20 ps to those repairs and runs the repair
   on extracted wires ahead of the final report (``tools/routed_eco.tcl``).
-  It is the flow as committed.
+  route-10 then added M8 straps to the power grid and left the rest as it
+  is here.
 
 Results
 -------

@@ -17,3 +17,9 @@ flow no longer runs every stage again on its second make call.
   setup and hold met in the flow's report), derates, SLVT share, the
   four-state reset simulation (2 runs), the scan shift simulation (17
   chains) and the equivalence proof of the placed netlist: pass.
+
+ci-dry-3
+--------
+
+The same run on a fresh clone of commit d5dbb37, which adds the M8 straps
+(route-10), passed in 28.6 minutes with the same results.

@@ -21,3 +21,4 @@ route-8,final,-5.7,-7.2,8.0,106,0,,route-9.rst
 route-9,gds,2.2,0.0,10.1,67,0,32593,route-9.rst
 ci-dry-2,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
 route-10,gds,2.2,0.0,10.1,67,0,32593,route-10.rst
+ci-dry-3,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst

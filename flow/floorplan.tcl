@@ -1,4 +1,5 @@
-# Core outline from the starting utilization and the aspect ratio.
+# Core outline: fixed numbers (the locked die area); the starting
+# utilization is computed and reported.
 # Flops count at the area of their scan twins, since every one is swapped
 # after the floorplan, and macros count in full.
 
@@ -32,15 +33,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area_um2 $master $dbu]}]
 }
 
-set utilization $::env(CORE_UTILIZATION_TARGET)
-set aspect $::env(CORE_WIDTH_TO_HEIGHT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# rows are 0.27 um high and sites 0.054 um wide
+# The outline is fixed at the one that 66% starting utilization and 1.2:1
+# gave at RTL freeze (commit a3df97d); the specification locks the die area.
+# The utilization below is a reported figure and no longer moves the outline.
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_width [expr {4249 * $site_width}]
+set core_height [expr {708 * $row_height}]
 
 # Two tiers of 84 um macros need the height for a spine of at least 12 um.
 set spine [expr {$core_height - 2 * 84.0}]
@@ -54,6 +53,12 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# starting utilization of this netlist in the fixed core, for the report
+set utilization_target $::env(CORE_UTILIZATION_TARGET)
+set fit_area [expr {($cell_area + $macro_area) / $utilization_target}]
+utl::info FLW 902 [format "at %.0f%% this netlist would ask for %.1f um2 of core; the fixed core has %.1f um2" \
+  [expr {100 * $utilization_target}] $fit_area [expr {$core_width * $core_height}]]
 
 utl::info FLW 900 [format "cells %.1f um2 (flops as scan flops), macros %.1f um2, core %.2f x %.2f um at %.0f%%, spine %.2f um" \
   $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $spine]

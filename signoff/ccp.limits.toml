@@ -92,3 +92,9 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 34
+
+# outline fixed at RTL freeze: 66% starting utilization, 1.2:1 wide
+# (die 233.766 x 195.480 um)
+[[goal]]
+figure = "die_area_um2"
+max = 45697

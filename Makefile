@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KEY = $(PYTHON_EXE) flow/stage_key.py
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place cts route final gds image check-floorplan early clean FORCE \
+.PHONY: synth floorplan place cts route final gds image pictures check-floorplan early clean FORCE \
   clock-report check-clock-layers check-vt-share check-derates power-sources
 .DELETE_ON_ERROR:
 
@@ -125,6 +125,23 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 image: $(WORK)/6_final.png
 $(WORK)/6_final.png: $(WORK)/6_final.def flow/layout_image.tcl
 	. $(VARS) && DEF_FILE=$< IMAGE_FILE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS)/6_final_image.log
+
+# placement by unit, and the global route's last tiles over capacity
+# (doc/placement.png and doc/congestion.png are copies)
+RUN_NAME ?= $(notdir $(BUILD))
+pictures: $(WORK)/3_place_units.png $(WORK)/5_1_grt_congestion.png
+$(WORK)/3_place_cells.txt: $(WORK)/3_place.def flow/unit_image.tcl
+	. $(VARS) && DEF_FILE=$< BOXES_FILE=$@ $(IMAGE_RUN) flow/unit_image.tcl > $(LOGS)/3_place_cells.log
+
+$(WORK)/3_place_units.png: $(WORK)/3_place_cells.txt scripts/layout_pictures.py
+	$(PYTHON_EXE) scripts/layout_pictures.py units $< $@ "$(RUN_NAME), placed cells by unit"
+
+# the flow writes a report after each repair; the last one names the routes it kept
+CONGESTION_REPORT = $(lastword $(wildcard $(addprefix $(REPORTS)/congestion,.rpt _post_repair_design.rpt \
+  _post_repair_timing.rpt _post_recover_power.rpt)))
+$(WORK)/5_1_grt_congestion.png: $(WORK)/3_place_cells.txt $(RESULTS)/5_1_grt.odb scripts/layout_pictures.py
+	$(PYTHON_EXE) scripts/layout_pictures.py congestion $< $(CONGESTION_REPORT) $@ \
+	  "$(RUN_NAME), $(basename $(notdir $(CONGESTION_REPORT)))"
 
 # Checks of the final layout as it stands; they rebuild nothing, and fail on
 # a missing file.

@@ -126,6 +126,37 @@ image: $(WORK)/6_final.png
 $(WORK)/6_final.png: $(WORK)/6_final.def flow/layout_image.tcl
 	. $(VARS) && DEF_FILE=$< IMAGE_FILE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS)/6_final_image.log
 
+# Hand-off views of the final layout, built into $(VIEWS): the abstract and a
+# timing model for each mode and corner, of which views/ holds the committed
+# copies, and the netlist with scan, DEF, GDS, parasitics, the SDC of each mode
+# and the scan chain order. It starts no stage of the flow.
+VIEWS       = $(WORK)/views
+VIEW_ODB   ?= $(RESULTS)/6_final.odb
+VIEW_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+.PHONY: views update-views
+
+views: $(VARS)
+	@test -f $(VIEW_ODB) || { echo "views: no final layout $(VIEW_ODB)"; exit 1; }
+	@mkdir -p $(VIEWS)
+	. $(VARS) && ODB_FILE=$(VIEW_ODB) VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log
+	for corner in SS TT FF; do ln -f $(VIEWS)/ccp.spef $(VIEWS)/ccp_$$corner.spef || exit 1; done
+	cp $(dir $(VIEW_ODB))6_final.gds $(VIEWS)/ccp.gds
+	for mode in func shift; do \
+	  . $(VARS) && ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEWS)/ccp.spef VIEW_CORNER=SS VIEW_MODE=$$mode \
+	    VIEW_SDC=constraints/ccp_$$mode.sdc SDC_OUT=$(VIEWS)/ccp_$$mode.sdc \
+	    $(PNR_RUN) flow/views_timing.tcl > $(LOGS)/views_$$mode.log || exit 1; \
+	done
+	for view in $(VIEW_MODELS); do \
+	  mode=$${view%_*}; corner=$${view#*_}; corner=$${corner^^}; \
+	  . $(VARS) && ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEWS)/ccp_$$corner.spef VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    VIEW_SDC=constraints/ccp_views_$$mode.sdc MODEL_FILE=$(VIEWS)/ccp_$$view.lib \
+	    $(PNR_RUN) flow/views_timing.tcl > $(LOGS)/views_$$view.log || exit 1; \
+	done
+
+# copy the built abstract and timing models over the committed ones
+update-views:
+	cp $(VIEWS)/ccp.lef $(VIEWS)/ccp_*.lib views/
+
 # Checks of the final layout as it stands; they rebuild nothing, and fail on
 # a missing file.
 FINAL_DEF := $(WORK)/6_final.def

@@ -1,8 +1,12 @@
 # Meissa-CCP, constraints shared by the functional and shift modes.
 # The mode file creates the clocks and any case analysis before it sources this file.
 
-# port environment of the neighbors' registered ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# port environment of the neighbors' registered ports. The timing views are
+# written without the drivers, because the timing model would count the clock
+# port's driver into every arc.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # transition limits

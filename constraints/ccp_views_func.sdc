@@ -1,0 +1,4 @@
+# Functional mode for the timing views: ports undriven (times in ps, loads in fF)
+
+set ::views_without_drivers 1
+source constraints/ccp_func.sdc

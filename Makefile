@@ -257,8 +257,9 @@ ci: function
 coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
 
-# the whole sign-off of the routed layout in both modes at every corner, then
-# the project's own checks of the same layout. Every step runs, and the target
+# the whole sign-off of the routed layout in both modes at every corner, with
+# the hand-off views built first so that it holds the committed ones to them,
+# then the project's own checks of the same layout. Every step runs, and the target
 # fails if any of them failed. Sign-off's equiv and rtl checks prove the
 # routed netlist; the project's own proof takes the placed one, since on the
 # routed netlist it ends without an answer where the tree copied clock gates.
@@ -267,6 +268,7 @@ SIGNOFF_THREADS ?= 4
 signoff: final gds image
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k clock-report check-clock-layers check-vt-share check-derates route-check reset-sim || status=1; \

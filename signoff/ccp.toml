@@ -104,3 +104,13 @@ scheme = "qualified"
 from = ["u_regs.status_snapshot"]
 to = ["u_regs.status_copy"]
 reason = "the STATUS snapshot is held in clk registers until the acknowledge returns; the register port copies it on the synchronized send toggle"
+
+# hand-off views: the committed abstract and timing models equal those that
+# make views builds from the final layout
+[[rebuilt]]
+committed = "views/ccp.lef"
+built = "$build/views/ccp.lef"
+
+[[rebuilt]]
+committed = "views/ccp_*.lib"
+built = "$build/views/ccp_*.lib"

@@ -133,7 +133,7 @@ $(WORK)/6_final.png: $(WORK)/6_final.def flow/layout_image.tcl
 VIEWS       = $(WORK)/views
 VIEW_ODB   ?= $(RESULTS)/6_final.odb
 VIEW_MODELS := func_ss func_tt func_ff shift_ss shift_ff
-.PHONY: views update-views
+.PHONY: views update-views model-check
 
 views: $(VARS)
 	@test -f $(VIEW_ODB) || { echo "views: no final layout $(VIEW_ODB)"; exit 1; }
@@ -156,6 +156,26 @@ views: $(VARS)
 # copy the built abstract and timing models over the committed ones
 update-views:
 	cp $(VIEWS)/ccp.lef $(VIEWS)/ccp_*.lib views/
+
+# Each timing model held to the routed block's own port timing, which the open
+# timer gives from the DEF and parasitics of the views. MODEL_DIR may name
+# another folder of models, MODEL_VIEWS a few of them.
+MODEL_DIR   ?= $(VIEWS)
+MODEL_VIEWS ?= $(VIEW_MODELS)
+
+$(VIEWS)/ccp_%.timing.csv: $(VIEWS)/ccp.def $(VIEWS)/ccp.spef scripts/model_timing.tcl flow/view_corner.tcl | $(VARS)
+	view=$*; corner=$${view#*_}; corner=$${corner^^}; \
+	. $(VARS) && DEF_FILE=$(VIEWS)/ccp.def SPEF_FILE=$(VIEWS)/ccp_$$corner.spef VIEW_CORNER=$$corner \
+	  VIEW_SDC=constraints/ccp_views_$${view%_*}.sdc REFERENCE_FILE=$@.part \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/model_timing.tcl > $(LOGS)/model_timing_$*.log 2>&1
+	mv $@.part $@
+
+model-check: $(foreach view,$(MODEL_VIEWS),$(VIEWS)/ccp_$(view).timing.csv)
+	@failed=0; for view in $(MODEL_VIEWS); do \
+	  $(PYTHON_EXE) scripts/check_model.py $(MODEL_DIR)/ccp_$$view.lib $(VIEWS)/ccp_$$view.timing.csv --name $$view \
+	    > $(REPORTS)/model_check_$$view.txt 2>&1 || failed=$$((failed + 1)); \
+	  tail -1 $(REPORTS)/model_check_$$view.txt; \
+	done; test $$failed -eq 0
 
 # Checks of the final layout as it stands; they rebuild nothing, and fail on
 # a missing file.
@@ -273,5 +293,6 @@ signoff: final gds image
 	$(MAKE) -k check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k clock-report check-clock-layers check-vt-share check-derates route-check reset-sim || status=1; \
 	$(MAKE) -k scan-sim CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k model-check || status=1; \
 	$(MAKE) -k equiv CHECK_ODB=$(RESULTS)/3_place.odb || status=1; \
 	echo "make signoff: exit $$status"; exit $$status

@@ -45,15 +45,16 @@ write_spef $views/ccp.spef
 
 # scan chain order, traced from each scan_in through the SI and QN pins
 
-# The next SI pin or scan_out port on a net, looking through buffers and
-# inverters, which hold repair may have put into the chain.
+# The next SI pin or scan_out port on a net and the inverters passed on the
+# way, looking through the buffers and inverters that repair may have put
+# into the chain.
 proc next_in_chain {net} {
-  set nets [list $net]
+  set nets [list $net 0]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets net inversions]
     foreach bterm [$net getBTerms] {
       if {[string match "scan_out*" [$bterm getName]]} {
-        return $bterm
+        return [list $bterm $inversions]
       }
     }
     foreach iterm [$net getITerms] {
@@ -61,18 +62,22 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [string match SDFH* $master]} {
-        return $inst
+        return [list $inst $inversions]
       }
       if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        lappend nets [[$inst findITerm Y] getNet] [expr {$inversions + [string match *INV* $master]}]
       }
     }
   }
-  return ""
+  return [list "" 0]
 }
 
+# Each flop's line gives its polarity: 1 where it holds the complement of the
+# bit that entered at scan_in, since SDFH has only QN and repair added
+# inverters.
 set order [open $views/ccp_scan_chains.txt w]
-puts $order "# chain, scan_in port, scan_out port, length; then the flops from scan_in to scan_out"
+puts $order "# chain, scan_in port, scan_out port, length, polarity at scan_out;"
+puts $order "# then each flop from scan_in to scan_out with its polarity"
 set ports [lsort -dictionary [lmap term [$block getBTerms] {
   if {![string match "scan_in*" [$term getName]]} continue
   $term getName
@@ -81,20 +86,21 @@ set instance_count [llength [$block getInsts]]
 foreach port $ports {
   set chain [regsub {scan_in\[(\d+)\]} $port {\1}]
   set flops {}
-  set next [next_in_chain [[$block findBTerm $port] getNet]]
+  lassign [next_in_chain [[$block findBTerm $port] getNet]] next polarity
   while {$next ne "" && [$next getTypeName] eq "dbInst"} {
-    lappend flops [$next getName]
+    lappend flops [list [$next getName] [expr {$polarity % 2}]]
     if {[llength $flops] > $instance_count} {
       utl::error FLW 961 "scan chain $chain loops"
     }
-    set next [next_in_chain [[$next findITerm QN] getNet]]
+    lassign [next_in_chain [[$next findITerm QN] getNet]] next inversions
+    set polarity [expr {$polarity + 1 + $inversions}]
   }
   if {$next eq ""} {
     utl::error FLW 960 "scan chain $chain ends after [llength $flops] flops without reaching a scan_out port"
   }
-  puts $order "chain $chain $port [$next getName] [llength $flops]"
+  puts $order "chain $chain $port [$next getName] [llength $flops] [expr {$polarity % 2}]"
   foreach flop $flops {
-    puts $order "  $flop"
+    puts $order "  [join $flop " "]"
   }
 }
 close $order

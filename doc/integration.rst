@@ -1,0 +1,493 @@
+Meissa-CCP integration notes
+============================
+
+The chroma predictor ``ccp`` goes into the decoder as a hard macro, one flat
+block of 233.766 x 195.480 um with 20 SRAM macros inside, clocked by ``clk``
+(1.45 GHz) and ``reg_clk`` (100 MHz), with its supply pins on M9. These notes
+tell the top-level owner what the block delivers and what it expects around
+it. Every figure here comes from run route-10, the last routed layout. That
+layout is not signed off, and the open items at the end say what still
+misses.
+
+The function and the ports are specified in the *Meissa-CCP specification*
+and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
+defined there and are not repeated here.
+
+
+Views
+-----
+
+``make views`` writes every view from the final database into
+``build/ccp/views`` and starts no stage of the flow. The abstract and the
+timing models are also committed in ``views/``, and the sign-off run holds the
+committed copies equal to the ones just built. ``make update-views`` copies a
+new build over them.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - View
+     - File in build/ccp/views
+     - Committed
+   * - LEF abstract
+     - ``ccp.lef``
+     - ``views/ccp.lef``
+   * - Liberty, functional mode, SS, TT, FF
+     - ``ccp_func_ss.lib``, ``ccp_func_tt.lib``, ``ccp_func_ff.lib``
+     - ``views/``
+   * - Liberty, scan shift mode, SS, FF
+     - ``ccp_shift_ss.lib``, ``ccp_shift_ff.lib``
+     - ``views/``
+   * - netlist with scan
+     - ``ccp.v``
+     - no
+   * - parasitics, SS, TT, FF
+     - ``ccp_SS.spef``, ``ccp_TT.spef``, ``ccp_FF.spef``
+     - no
+   * - DEF, GDS
+     - ``ccp.def``, ``ccp.gds``
+     - no
+   * - constraints of each mode
+     - ``ccp_func.sdc``, ``ccp_shift.sdc``
+     - no (sources in ``constraints/``)
+   * - scan chain order
+     - ``ccp_scan_chains.txt``
+     - no
+
+ASAP7's extraction rules hold one RC model, so the three SPEF files are one
+extraction under three names. The SDC files are the mode constraints as the
+timer read them on the routed block, with every port budget already turned
+into an input or output delay against a register clock pin near the mean
+arrival.
+
+
+Outline and pins
+----------------
+
+The block is 233.766 um wide and 195.480 um high, with its origin at the
+lower left corner. Signal pins are 24 nm wide on M4 to M7 at the die edge.
+Buses alternate between two layers bit by bit (``rec_luma_data[0]`` on M4,
+``[1]`` on M6 and so on), so that neighboring pins keep their spacing.
+
+.. list-table:: Pins by edge (positions along the edge from the origin, um)
+   :header-rows: 1
+   :widths: 10 42 20 28
+
+   * - Edge
+     - Ports
+     - Position
+     - Layers
+   * - west
+     - ``rec_luma_*`` (194 pins)
+     - 2.5 to 125.5
+     - M4, M6
+   * - west
+     - ``rec_chroma_*`` (106 pins)
+     - 126.1 to 193.0
+     - M4, M6
+   * - east
+     - ``conv_*`` (82 pins)
+     - 2.7 to 97.2
+     - M4, M6
+   * - east
+     - ``pred_*`` (84 pins)
+     - 98.3 to 192.7
+     - M4, M6
+   * - north
+     - ``clk``, ``rst_n``, ``cmd_*`` (68 pins)
+     - 167.1 to 197.8
+     - M5, M7
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_*`` (73 pins)
+     - 198.3 to 231.4
+     - M5, M7
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out`` (35 pins)
+     - 5.4 to 228.3
+     - M5, M7
+
+VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide from
+y = 2.1 to 193.4 um, 5.4 um apart for each net and alternating between the
+nets (42 shapes of each), and VDD has one more strap of 0.4 um at the west
+edge, in two pieces. The abstract blocks M1 to M8 over the whole block, since
+the block's own signals and grid use them all, and leaves M9 open between the
+supply pins. The top must therefore route no signal across the block, and it
+feeds the supply pins from the bumps above them or with its own M9 straps on
+the same tracks.
+
+
+Timing models
+-------------
+
+Each model is written on the routed block with its extracted parasitics, one
+corner in a session of its own, from the mode's constraints without the port
+drivers (``constraints/ccp_views_func.sdc`` and ``ccp_views_shift.sdc``).
+With several corners in one session the fast model would take the slow
+clock-to-output, and a driver on the clock port would be counted into every
+arc, so both are avoided.
+
+A model holds, for each input bit, setup and hold tables against ``clk`` or
+``reg_clk`` over the data and clock transitions, for each output bit the
+latest and earliest clock-to-output over clock transition and load, and on
+each clock pin its insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``), minimum period and pulse width.
+
+The derates split between the block and the top as follows. Setup and hold
+already contain the block's derates, so the top must not derate the model's
+checks (no ``set_timing_derate -cell_check`` on ``ccp``). Clock-to-output and
+the insertion delays are underated, and the top's own cell derates apply to
+them as to any cell. With the derates this block closed with, that gives
+the flat block's figures within about 2 ps, on the safe side, because the
+top's cell derate then also covers the wires inside an arc. For example, the
+SS model gives ``pred_data[3]`` a rising clock-to-output of 410.9 ps at
+4 fF, which the top derates to 452.0 ps, and the flat block has 450.0 ps.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and enter through two-flop
+synchronizers. In the block they are bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period (689.6 ps) from the pin, with no
+hold relation. The models give them setup arcs into the first synchronizer
+stages instead. The top should not time them as synchronous paths but give
+them the same bound.
+
+In the functional mode ``scan_en`` is held at 0 by case analysis, so its
+models have no arcs on it, and the ``SI`` paths of the scan flops are not
+timed. The models leave out path exceptions given with ``-through`` or
+``-to``. At the ports that touches only ``scan_en`` in the shift mode, whose
+paths into the ``reg_clk`` flops and clock gates the block bounds by one
+``reg_clk`` period and does not check for hold. The shift models hold
+ordinary setup and hold arcs there instead, which are tighter.
+
+
+Port budgets
+------------
+
+The budgets are counted from the mean clock arrival at the block's registers.
+In picoseconds, for the two modes:
+
+.. list-table:: Time outside the block (ps)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Ports
+     - func in
+     - func out
+     - shift in
+     - shift out
+   * - ``rec_*``
+     - 310.3
+     - 275.8
+     - 4,500
+     - 4,000
+   * - ``conv_*``, ``pred_*``
+     - 275.8
+     - 275.8
+     - 4,000
+     - 4,000
+   * - ``cmd_*``
+     - 379.3
+     - 275.8
+     - 5,500
+     - 4,000
+   * - ``reg_*``
+     - 5,000
+     - 5,000
+     - 5,000
+     - 5,000
+   * - ``scan_in``, ``scan_out`` 0 to 15
+     - 344.8
+     - 344.8
+     - 5,000
+     - 5,000
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - 5,000
+     - 5,000
+     - 5,000
+     - 5,000
+   * - ``scan_en``
+     - held at 0
+     -
+     - 5,000
+     -
+
+Every minimum input and output delay is 0. The block meets hold for input
+data that changes at the mean clock arrival or later, and its outputs change
+no earlier than that.
+
+
+Clock insertion
+---------------
+
+The top balances its tree to the block's insertion delay, so that a top
+register that talks to a ``ccp`` port is clocked about when the block's port
+registers are. The table gives the models' figures at the clock pin with a
+0 ps transition, before the top's derates, and the mean arrival at the
+registers with the block's derates (late and early averaged), which the
+model check's timing run measured (model-check-1).
+
+.. list-table:: Insertion delay from the clock pin (ps), run route-10
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - clk min
+     - clk max
+     - clk mean, derated
+     - reg_clk min
+     - reg_clk max
+     - reg_clk mean, derated
+   * - SS
+     - 227.3
+     - 307.5
+     - 263.7
+     - 73.0
+     - 79.9
+     - 78.7
+   * - TT
+     - 170.4
+     - 232.5
+     - 196.9
+     - 54.7
+     - 59.5
+     - 58.7
+   * - FF
+     - 138.6
+     - 190.4
+     - 159.5
+     - 44.3
+     - 48.1
+     - 47.3
+
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each
+must stay low for at least 40 ns (four ``reg_clk`` periods) with both clocks
+running, and at power-up both are low together for that time. What a reset
+of one domain alone does at the ports is given in the *Meissa-CCP interface*,
+section Resets.
+
+
+Registers
+---------
+
+The register map and the four-phase handshake are in the *Meissa-CCP
+interface*, section Register port. The top drives the register port from a
+requester on ``reg_clk``.
+
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. There are 17 chains, stitched by
+placement, with chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flop (SDFH) has only an
+inverted output, so the chain inverts at every flop, and hold repair has put
+a few inverters into the chains as well. ``ccp_scan_chains.txt`` lists the
+flops of every chain from ``scan_in`` to ``scan_out``, each with its
+polarity (1 where the flop holds the complement of the bit that entered at
+``scan_in``), and the polarity at ``scan_out``.
+
+.. list-table:: Chains, run route-10
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0 to 6, 8 to 14
+     - clk
+     - 1,144
+   * - 7, 15
+     - clk
+     - 1,145
+   * - 16
+     - reg_clk
+     - 98
+
+Shift runs at 100 MHz on both clocks, with ``scan_en`` high. In the shift
+mode ``scan_en`` is timed against ``clk`` with half of its period outside the
+block, and into the ``reg_clk`` flops and clock gates it is bounded by one
+``reg_clk`` period, because it crosses from ``clk`` there. Every clock gate's
+test enable is ``scan_en``, so all registers shift.
+
+
+Power
+-----
+
+Sign-off's power check on route-10 gave 158.3 mW for the testbench's workload
+at TT and 1.45 GHz, of which 123.2 mW are the SRAM macros, 9.3 mW the clock
+and 2.9 mW leakage. The drop analysis takes the specification's macro powers
+instead, 3.0 mW for each 256x128 and 1.2 mW for each 256x32 macro (42 mW for
+the 20).
+
+The SoC feeds the block from flip-chip bumps 50 um apart per rail, each over a
+16 um pad on the M9 straps. The VDD grid is centered on the die and the VSS
+grid is offset by half a pitch in both directions. ``scripts/power_sources.tcl``
+places them from the final DEF, and ``signoff/ccp.power.toml`` holds the
+result.
+
+.. list-table:: Bump sites (pad centers, um from the block's origin)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x
+     - y
+   * - VDD
+     - 16.9, 66.9, 116.9, 166.9, 216.9
+     - 47.7, 97.7, 147.7
+   * - VSS
+     - 41.9, 91.9, 141.9, 191.9
+     - 22.7, 72.7, 122.7, 172.7
+
+The static drop on route-10 is 50.7% on VDD and 32.3% on VSS, worst at the
+supply pins of the 256x32 SRAMs, against the specification's 3% per rail.
+This is open (see below). Because the top's own drop adds to the block's,
+the top owner and the block must share the 3% between the two levels.
+
+
+Derates
+-------
+
+The block closed setup at SS and hold at FF (and TT) with 5% OCV and the 5%
+aging derate on every cell, data and clock. That gives cell delays 1.10 late
+and 0.95 early, net delays 1.05 and 0.95, and the SRAM macros, which have a typical
+view only, 1.15 and 0.90. The top applies the same cell factors to the
+models' delay arcs, as the section on timing models describes.
+
+
+Spare cells
+-----------
+
+Spare cells let a metal-only ECO change the logic without moving a cell. They
+stand among the logic with their inputs tied and are kept from optimization.
+An ECO takes the tie off each spare that it needs, connects the spare to the
+changed nets, routes only those nets and leaves the base layers as they are.
+Route-10 carries no spare cells, so their count, kinds and positions will be
+given here with the first layout that has them.
+
+
+Model check
+-----------
+
+``make model-check`` holds each timing model to the routed block's own port
+timing. The open timer reads the DEF and SPEF of the views with the same
+constraints and gives, for each port group (a bus or a single port), the
+largest setup and hold and the latest and earliest clock-to-output, with the
+ports undriven and again at a 40 ps transition
+(``scripts/model_timing.tcl``). ``scripts/check_model.py`` reads the same
+figures off the model's tables, with a 4 fF load on each output plus the
+pin's own capacitance, which the timer adds at the top too, and passes a
+figure within 2 ps or 1%. A figure on one side only fails. The reset inputs,
+and ``scan_en`` into the ``reg_clk`` domain in the shift mode, which the
+block bounds by ``set_max_delay`` rather than a register check, are printed
+and marked as not compared.
+
+On route-10 (run model-check-1) every model fails the check, each time on
+the same few inputs, and every figure outside the tolerance errs on the safe
+side, which means that the model asks for more setup or hold than the open
+timer finds. All
+clock-to-output figures agree within 0.6 ps, and all other setup and hold
+figures within 1.8 ps.
+
+.. list-table:: Model check, run model-check-1 on the views of route-10
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Model
+     - Groups within
+     - Largest miss (ps)
+     - Groups outside, all on the safe side
+   * - func SS
+     - 30 of 34
+     - 9.1
+     - ``pred_ready``, ``rec_chroma_valid``, ``rec_luma_col``,
+       ``rec_luma_valid``
+   * - func TT
+     - 28 of 34
+     - 5.1
+     - the same, and ``rec_chroma_row``, ``rec_luma_row``
+   * - func FF
+     - 29 of 34
+     - 3.8
+     - ``rec_chroma_row``, ``rec_chroma_valid``, ``rec_luma_col``,
+       ``rec_luma_row``, ``rec_luma_valid``
+   * - shift SS
+     - 31 of 35
+     - 9.1
+     - as func SS
+   * - shift FF
+     - 30 of 35
+     - 3.8
+     - as func FF
+
+The misses come from the timer that writes the models, not from the model
+format. On the same layout that timer gives ``rec_chroma_valid`` exactly the
+model's setup (-4.40 ps at SS), while the open timer gives -8.55 ps. A top
+that is timed with these models therefore sees up to 9 ps less slack than the
+flat block on these inputs, and none more. The check stays failing until the
+two timers agree there.
+
+The check was seen to fail on a bad input. A copy of the SS model in which
+every setup entry of ``cmd_valid`` was raised by 5 ps failed at ``cmd_valid``
+by 5.0 ps, a group that passes with the model as written.
+
+
+What was not judged
+-------------------
+
+* Current density in the supply grid and in signal wires was not judged,
+  because the ASAP7 kit carries no current limit to hold the currents to. The
+  drop analysis writes the currents per strap, which the top may compare
+  with its own rules.
+* The model check compares the worst bit of each port group, not every bit,
+  and only at 0 and 40 ps transitions and a 4 fF load. The tables' other
+  points are not checked.
+* The reset inputs' setup arcs in the models, and the shift models' arcs
+  from ``scan_en`` into the ``reg_clk`` domain, are not compared, because the
+  block bounds those paths by ``set_max_delay`` and has no register check
+  for them.
+* The abstract is not compared with the layout at this level. Sign-off's
+  macro checks read it only where the block is instantiated, at the top.
+
+
+Open items
+----------
+
+These are the rows of ``signoff/pending`` for route-10 (or route-9 where a
+figure was not measured again).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure and cause
+   * - static IR drop
+     - 50.7% on VDD and 32.3% on VSS at the supply pins of the 256x32 SRAMs
+       against 3% (route-10). The SRAM straps and the rail stacks are still
+       too thin.
+   * - setup at SS, functional mode
+     - -3.5 ps at one end, ``scan_in[0]`` to the SI pin of
+       ``u_writeback.chroma_write`` (route-10)
+   * - throughput
+     - 516 cycles a 32x32 pair against 512. The first pair of each CTU comes
+       13 to 20 cycles after the CTU_END before it.
+   * - clock skew
+     - 76.7 ps over all ``clk`` sinks, SRAM clock pins included, against 60
+       ps (route-9)
+   * - SRAM clock offset
+     - 13 of 20 SRAM clock pins 30 to 40 ps ahead of their registers, the
+       others 19.4 to 28.8 ps (route-9)
+   * - global route overflow
+     - 67 tracks over the adjusted capacity in and beside the spine (route-9)
+   * - model check
+     - every model misses on four to six input groups (``pred_ready`` and
+       the west-edge controls) by up to 9.1 ps at SS, all on the safe side
+       (model-check-1). The models' timer and the open timer differ on
+       some cell arcs.
+   * - region density
+     - five channels between macro columns at 74.8 to 82.4% after routing
+       against 70% (route-9)

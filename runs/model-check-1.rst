@@ -79,3 +79,12 @@ shift FF    30 of 35         3.75                    138.6 to 190.4 ps
 The check leaves out the tables away from 0 and 40 ps and 4 fF, every bit
 other than the worst of its group, and the reset inputs' setup arcs. Sign-off's rebuilt
 check passed on the committed views (6 of 6 items).
+
+The shared constraints now set the port drivers only when the views'
+constraints have not switched them off. Sign-off's early run on the final DEF
+with them (``signoff run signoff/ccp.toml --early build/ccp/6_final.def``)
+passed::
+
+  PASS  exceptions   3 of 3 items passed, 340 s
+  PASS  constrained  19 of 19 items passed, 341 s
+  PASS  sdc          23 of 23 items passed, 341 s

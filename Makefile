@@ -143,6 +143,57 @@ $(WORK)/5_1_grt_congestion.png: $(WORK)/3_place_cells.txt $(RESULTS)/5_1_grt.odb
 	$(PYTHON_EXE) scripts/layout_pictures.py congestion $< $(CONGESTION_REPORT) $@ \
 	  "$(RUN_NAME), $(basename $(notdir $(CONGESTION_REPORT)))"
 
+# Hand-off views of the final layout, built into $(VIEWS): the abstract and a
+# timing model for each mode and corner, of which views/ holds the committed
+# copies, and the netlist with scan, DEF, GDS, parasitics, the SDC of each mode
+# and the scan chain order. It starts no stage of the flow.
+VIEWS       = $(WORK)/views
+VIEW_ODB   ?= $(RESULTS)/6_final.odb
+VIEW_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+.PHONY: views update-views model-check
+
+views: $(VARS)
+	@test -f $(VIEW_ODB) || { echo "views: no final layout $(VIEW_ODB)"; exit 1; }
+	@mkdir -p $(VIEWS)
+	. $(VARS) && ODB_FILE=$(VIEW_ODB) VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log
+	for corner in SS TT FF; do ln -f $(VIEWS)/ccp.spef $(VIEWS)/ccp_$$corner.spef || exit 1; done
+	cp $(dir $(VIEW_ODB))6_final.gds $(VIEWS)/ccp.gds
+	for mode in func shift; do \
+	  . $(VARS) && ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEWS)/ccp.spef VIEW_CORNER=SS VIEW_MODE=$$mode \
+	    VIEW_SDC=constraints/ccp_$$mode.sdc SDC_OUT=$(VIEWS)/ccp_$$mode.sdc \
+	    $(PNR_RUN) flow/views_timing.tcl > $(LOGS)/views_$$mode.log || exit 1; \
+	done
+	for view in $(VIEW_MODELS); do \
+	  mode=$${view%_*}; corner=$${view#*_}; corner=$${corner^^}; \
+	  . $(VARS) && ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEWS)/ccp_$$corner.spef VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    VIEW_SDC=constraints/ccp_views_$$mode.sdc MODEL_FILE=$(VIEWS)/ccp_$$view.lib \
+	    $(PNR_RUN) flow/views_timing.tcl > $(LOGS)/views_$$view.log || exit 1; \
+	done
+
+# copy the built abstract and timing models over the committed ones
+update-views:
+	cp $(VIEWS)/ccp.lef $(VIEWS)/ccp_*.lib views/
+
+# Each timing model held to the routed block's own port timing, which the open
+# timer gives from the DEF and parasitics of the views. MODEL_DIR may name
+# another folder of models, MODEL_VIEWS a few of them.
+MODEL_DIR   ?= $(VIEWS)
+MODEL_VIEWS ?= $(VIEW_MODELS)
+
+$(VIEWS)/ccp_%.timing.csv: $(VIEWS)/ccp.def $(VIEWS)/ccp.spef scripts/model_timing.tcl flow/view_corner.tcl | $(VARS)
+	view=$*; corner=$${view#*_}; corner=$${corner^^}; \
+	. $(VARS) && DEF_FILE=$(VIEWS)/ccp.def SPEF_FILE=$(VIEWS)/ccp_$$corner.spef VIEW_CORNER=$$corner \
+	  VIEW_SDC=constraints/ccp_views_$${view%_*}.sdc REFERENCE_FILE=$@.part \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/model_timing.tcl > $(LOGS)/model_timing_$*.log 2>&1
+	mv $@.part $@
+
+model-check: $(foreach view,$(MODEL_VIEWS),$(VIEWS)/ccp_$(view).timing.csv)
+	@failed=0; for view in $(MODEL_VIEWS); do \
+	  $(PYTHON_EXE) scripts/check_model.py $(MODEL_DIR)/ccp_$$view.lib $(VIEWS)/ccp_$$view.timing.csv --name $$view \
+	    > $(REPORTS)/model_check_$$view.txt 2>&1 || failed=$$((failed + 1)); \
+	  tail -1 $(REPORTS)/model_check_$$view.txt; \
+	done; test $$failed -eq 0
+
 # Checks of the final layout as it stands; they rebuild nothing, and fail on
 # a missing file.
 FINAL_DEF := $(WORK)/6_final.def
@@ -243,8 +294,9 @@ ci: function
 coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
 
-# the whole sign-off of the routed layout in both modes at every corner, then
-# the project's own checks of the same layout. Every step runs, and the target
+# the whole sign-off of the routed layout in both modes at every corner, with
+# the hand-off views built first so that it holds the committed ones to them,
+# then the project's own checks of the same layout. Every step runs, and the target
 # fails if any of them failed. Sign-off's equiv and rtl checks prove the
 # routed netlist; the project's own proof takes the placed one, since on the
 # routed netlist it ends without an answer where the tree copied clock gates.
@@ -253,9 +305,11 @@ SIGNOFF_THREADS ?= 4
 signoff: final gds image
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k clock-report check-clock-layers check-vt-share check-derates route-check reset-sim || status=1; \
 	$(MAKE) -k scan-sim CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k model-check || status=1; \
 	$(MAKE) -k equiv CHECK_ODB=$(RESULTS)/3_place.odb || status=1; \
 	echo "make signoff: exit $$status"; exit $$status

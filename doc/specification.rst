@@ -563,3 +563,57 @@ up to three cycles before its read-modify-write, so that half-word beats that
 come every second cycle still merge. Bank priority is lane read,
 then neighbor read, then write-back, so write-back is slowed only in the
 cycles in which its bank is read.
+
+Power grid
+~~~~~~~~~~
+
+The grid has four levels, and every level covers the whole die, so that
+the channels between the SRAM columns and the spine are fed like the open
+logic. The M1 and M2 rails on the rows join vertical M5 straps by a via stack
+at every crossing. The M5 straps (0.12 um, one VDD and one VSS every 5.4 um)
+join horizontal M8 straps by stacks of at most four cuts a level. The M8
+straps join the vertical M9 straps by full via arrays at every crossing. M8
+and M9 carry only power: their straps are 1.6 um wide, 1.1 um apart and one
+pair every 5.4 um, and M9 holds the block pins. Over each SRAM, the core's M5
+straps stop 2 um beside the macro and 1 um above and below it, and the
+macro's own M5 straps (one pair every 4.32 um, which leaves a 256x32 SRAM
+one VDD and two VSS straps) cross its M4 supply pins with a via at every
+crossing and reach the M8 straps above it by the same stacks.
+
+No stack runs from the rails straight to M9. Such a stack puts pads of both
+nets on M8 along every row, and a horizontal M8 strap can then only be laid
+where there are no rows. Without M8 straps the bump current reaches the
+straps that lie between the bumps only through the rails.
+
+The SoC feeds each rail from flip-chip bumps 50 um apart, VSS offset by half
+a pitch in both directions from VDD, and each bump feeds the M9 straps of its
+net under its 16 um pad. The limit of 3% counts from the bump sites, so the
+SoC's own drop up to the bumps comes on top of it. At the typical corner the
+limit is 21 mV a rail. The workload draws about 226 mA a rail (158 mW, with
+the SRAMs at 3.0 and 1.2 mW), which is about 15 mA for each of the 15 bumps
+of a rail, and about 6 uA per square micron in the logic. The levels share
+the 21 mV as follows.
+
+.. list-table:: Drop budget per rail
+   :header-rows: 1
+
+   * - Level
+     - Load that sizes it
+     - Budget (mV)
+   * - Bump and M8/M9 mesh
+     - 15 mA spread from a 16 um pad over a 50 um square, 1.35 ohm a square
+       each way
+     - 6
+   * - Via stacks
+     - 1.7 mA of a 256x32 SRAM through the seven M5-to-M8 stacks of its one
+       VDD strap, 0.18 mA per stack in the logic
+     - 9
+   * - M5 straps
+     - 32 uA per um of strap between M8 taps 5.4 um apart
+     - 2
+   * - Rails
+     - 3.2 uA per um of rail between M5 straps 5.4 um apart
+     - 2
+   * - SRAM pins
+     - 1.7 mA (256x32) or 4.3 mA (256x128) over the M4 pins and their vias
+     - 2

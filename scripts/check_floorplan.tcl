@@ -227,8 +227,7 @@ foreach bterm [$block getBTerms] {
 check pin_sides [expr {$misplaced == 0}] "[llength [$block getBTerms]] ports, $misplaced misplaced"
 
 # Routing layers of the flow: signals M2 to M7. Supply straps (shapes over
-# 1 um, so not the patches of via stacks) lie on the rails, on M5 over the
-# SRAMs and on M8 and M9.
+# 1 um, so not the patches of via stacks) lie on the rails, on M5, M8 and M9.
 check routing_layers [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 set supply_layers {}

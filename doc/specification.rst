@@ -589,10 +589,12 @@ The SoC feeds each rail from flip-chip bumps 50 um apart, VSS offset by half
 a pitch in both directions from VDD, and each bump feeds the M9 straps of its
 net under its 16 um pad. The limit of 3% counts from the bump sites, so the
 SoC's own drop up to the bumps comes on top of it. At the typical corner the
-limit is 21 mV a rail. The workload draws about 226 mA a rail (158 mW, with
-the SRAMs at 3.0 and 1.2 mW), which is about 15 mA for each of the 15 bumps
-of a rail, and about 6 uA per square micron in the logic. The levels share
-the 21 mV as follows.
+limit is 21 mV a rail. On run pdn-1 the workload draws about 226 mA a rail
+(158 mW), which is about 15 mA for each of the 15 bumps of a rail. The SRAMs
+draw 176 mA of it, because sign-off adds the specification's 3.0 and 1.2 mW
+to the 4.05 mW that each macro's Liberty gives: about 10 mA for a 256x128 and
+7.5 mA for a 256x32. The logic draws about 1.8 uA per square micron of rows.
+The levels share the 21 mV as follows.
 
 .. list-table:: Drop budget per rail
    :header-rows: 1
@@ -605,15 +607,15 @@ the 21 mV as follows.
        each way
      - 6
    * - Via stacks
-     - 1.7 mA of a 256x32 SRAM through the seven M5-to-M8 stacks of its one
-       VDD strap, 0.18 mA per stack in the logic
-     - 9
+     - 7.5 mA of a 256x32 SRAM through the seven M5-to-M8 stacks of its one
+       VDD strap (7 ohm each), 50 uA per stack in the logic
+     - 8
    * - M5 straps
-     - 32 uA per um of strap between M8 taps 5.4 um apart
-     - 2
+     - about 1 mA from each stack into an SRAM's strap of 3.9 ohm per um
+     - 3
    * - Rails
-     - 3.2 uA per um of rail between M5 straps 5.4 um apart
+     - 1 uA per um of rail between M5 straps 5.4 um apart
      - 2
    * - SRAM pins
-     - 1.7 mA (256x32) or 4.3 mA (256x128) over the M4 pins and their vias
+     - 7.5 mA (256x32) or 10 mA (256x128) over the M4 pins and their vias
      - 2

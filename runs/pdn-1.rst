@@ -75,6 +75,8 @@ power,ir,grid,lvs,drc -j 4``)::
   PASS  power        4 of 4 items passed, 1153 s
   FAIL  ir           2 of 3 items passed, 1409 s
           fail pending/*: nothing fails under the pending row ccp:ir: remove the row
+  PASS  drc          3 of 3 items passed, 2312 s
+  figures: power_mw=158.33
 
 The one failed item is the open-items row for the ir check, which must now
 go. The ir logs give::
@@ -131,12 +133,12 @@ edge, farthest from a bump row.
      - 5.5
      - 0.1
    * - Via stacks
-     - 9
+     - 8
      - 10.1
      - 2.7
      - 8.3
    * - Straps
-     - 2
+     - 3
      - 1.8
      - 0.8
      - 2.9
@@ -156,13 +158,14 @@ edge, farthest from a bump row.
      - 12.9
      - 11.3
 
-Three levels run over their share on one path each, while every total stays
-within 21 mV. A 256x32 SRAM has only one VDD strap of its own, so its 1.7 mA
-goes through seven stacks, one of which carries about 1 mA. A second VDD
-strap over the narrow SRAMs, or more cuts in the SRAM stacks alone, would
-take this back into budget. The VSS pin at (98.0, 170.5) loses 2.9 mV on
-its M5 strap for the same reason. The rails at the die's top edge are fed
-from one side only.
+The stacks run over their share at both SRAM pins, and the rails at the
+worst cell, while every total stays within 21 mV. The SRAMs draw most of
+the current, because sign-off adds the specification's 3.0 and 1.2 mW to the
+4.05 mW of each macro's Liberty, so the twenty SRAMs take 123 of the 158 mW. A 256x32 SRAM has only one VDD strap of its own, so its 7.5 mA goes
+through seven stacks of about 1 mA each. A second VDD strap over the narrow
+SRAMs, or more cuts in the SRAM stacks alone, would take this back into
+budget, and costs no routing outside the macros. The rails at the die's top
+edge are fed from one side only.
 
 The grid costs the router less on M5 to M7 where global routing starts (135
 tracks over against 411), since the rail stacks now stop at M5. After the
@@ -178,7 +181,7 @@ missing database).
 
 Not checked on pdn-1: sign-off's slack, electrical, routing and the rest of
 a whole run, since placement and repair ran again on the new grid and
-moved cells. Current density is not judged, because the kit gives no limit.
-The SRAM powers are the specification's figures on an abstract model, so
-the drop is an estimate. The drc check was still running when this record
-was written.
+moved cells. The drc check ran the deck on 96 of the die's 480 windows, as
+sign-off draws them. Current density is not judged, because the kit gives no
+limit. The SRAMs are abstract models with a typical view, so the drop is an
+estimate.

@@ -167,6 +167,19 @@ SRAMs, or more cuts in the SRAM stacks alone, would take this back into
 budget, and costs no routing outside the macros. The rails at the die's top
 edge are fed from one side only.
 
+We then tried the second VDD strap as run pdn-2: the SRAMs' own M5 straps
+every 2.16 um per net in place of 4.32, the rest of the grid and flow
+unchanged (build/ccp2, ``--only power,ir``). The SRAM pins left the top of
+the list, but the worst VDD node moved to the clock root buffer in the top
+row at (155.8, 193.1), fed by rails from below only, and rose to 2.44%
+(17.1 mV). VSS fell to 1.53% (10.7 mV). Global routing ended 677 tracks over
+(209 in the first pass), 419 of them vertical, but only 37 of the vertical
+ones lie over SRAM columns, so most of the rise comes from the new placement
+rather than the straps. The router again finished without a violation, with
+setup +6.7 ps. Since pdn-2 gained nothing on VDD, the committed grid stays
+as in pdn-1. A VDD strap near the die's top edge, or rows that end a little
+farther from it, is what the next attempt would take up.
+
 The grid costs the router less on M5 to M7 where global routing starts (135
 tracks over against 411), since the rail stacks now stop at M5. After the
 last repair, though, 182 tracks are over against 67, 121 of them
@@ -181,7 +194,7 @@ missing database).
 
 Not checked on pdn-1: sign-off's slack, electrical, routing and the rest of
 a whole run, since placement and repair ran again on the new grid and
-moved cells. The drc check ran the deck on 96 of the die's 480 windows, as
+moved cells. On pdn-2 only power and ir ran. The drc check ran the deck on 96 of the die's 480 windows, as
 sign-off draws them. Current density is not judged, because the kit gives no
 limit. The SRAMs are abstract models with a typical view, so the drop is an
 estimate.

@@ -23,3 +23,4 @@ ci-dry-2,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
 route-10,gds,2.2,0.0,10.1,67,0,32593,route-10.rst
 ci-dry-3,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
 pdn-1,gds,9.9,0.0,10.1,182,0,32542,pdn-1.rst
+pdn-2,gds,6.7,0.0,10.1,677,0,32584,pdn-1.rst

@@ -798,21 +798,26 @@ module ccp_seq
   logic [ENTRIES-1:0] luma_hit;
   logic [ENTRIES-1:0] chroma_hit;
 
+  // The neighbor luma row and column are released when the fetch ends and the co-located luma
+  // when the lane pass has read it. A block's first luma beats are often the above-left or left
+  // neighbors of the pass before, so holding those until that pass ends stalls the next fetch.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_hold
     logic luma_in_rows;
     logic luma_in_columns;
     logic luma_in_store;
+    logic luma_in_colocated;
     logic chroma_in_rows;
     logic chroma_in_columns;
     logic chroma_in_store;
 
-    assign luma_region_held[i] = entry_valid[i] & ~(entry_lanes_done[i] & entry_fetched[i]);
+    assign luma_region_held[i] = entry_valid[i] & ~entry_fetched[i];
     assign chroma_region_held[i] = entry_valid[i] & ~entry_fetched[i];
 
     assign luma_in_rows = (wb_luma_head_row >= entry_luma_row_low[i]) & (wb_luma_head_row[6:1] <= entry_chroma_row_high[i]);
     assign luma_in_columns = (wb_luma_head_col[2:0] >= entry_column_low[i]) & (wb_luma_head_col[2:0] <= entry_column_high[i]);
-    assign luma_in_store = entry_store[i] & ~entry_fetched[i] & (wb_luma_head_col[2:0] == 3'd7) & (wb_luma_head_col[3] != entry_x[i][6]) & (wb_luma_head_row[6:1] >= entry_y[i]) & (wb_luma_head_row[6:1] <= entry_chroma_row_high[i]);
-    assign luma_hit[i] = luma_region_held[i] & luma_after_now[i] & ((luma_in_rows & luma_in_columns) | luma_in_store);
+    assign luma_in_store = entry_store[i] & (wb_luma_head_col[2:0] == 3'd7) & (wb_luma_head_col[3] != entry_x[i][6]) & (wb_luma_head_row[6:1] >= entry_y[i]) & (wb_luma_head_row[6:1] <= entry_chroma_row_high[i]);
+    assign luma_in_colocated = (wb_luma_head_row[6:1] >= entry_y[i]) & (wb_luma_head_row[6:1] <= entry_chroma_row_high[i]) & (wb_luma_head_col[2:0] >= entry_x[i][5:3]) & (wb_luma_head_col[2:0] <= entry_column_high[i]);
+    assign luma_hit[i] = luma_after_now[i] & ((luma_region_held[i] & ((luma_in_rows & luma_in_columns) | luma_in_store)) | (entry_valid[i] & ~entry_lanes_done[i] & luma_in_colocated));
 
     assign chroma_in_rows = (wb_chroma_head_row >= entry_chroma_row_low[i]) & (wb_chroma_head_row <= entry_chroma_row_high[i]);
     assign chroma_in_columns = (wb_chroma_head_col[2:0] >= entry_column_low[i]) & (wb_chroma_head_col[2:0] <= entry_column_high[i]);

@@ -5,6 +5,9 @@ module ccp_tb;
   import ccp_model_pkg::*;
   import ccp_tb_pkg::*;
 
+  // cycles from a CTU_END to the first beat of a start accepted before it, across a CTU boundary
+  localparam int CTU_END_GAP = 2;
+
   // clocks and resets
   real period_ns;
   logic clk;
@@ -664,6 +667,7 @@ module ccp_tb;
     int first [$];
     real mean;
     int low, high;
+    int end_cycle, gap, gap_low, gap_high;
 
     reg_write_config(1, 256);
     pair = 0;
@@ -693,6 +697,24 @@ module ccp_tb;
     $display("workload: %0d pairs of 32x32, interval between first beats %0d to %0d cycles, mean %.1f",
              first.size(), low, high, mean);
     $display("FIGURE pair32_cycles %0d", $rtoi(mean + 0.5));
+
+    // Each CTU's first start is accepted before the CTU_END of the CTU before it, so its first beat
+    // must follow that CTU_END within the bound that the interface gives.
+    gap_low = 1 << 30;
+    gap_high = -(1 << 30);
+    for (int c = 1; c < 4; c++) begin
+      end_cycle = dec.mark_done[dec.ctu_end_mark[((c - 1) / 2) * 64 + (c - 1) % 2]];
+      gap = first[4 * c] - end_cycle;
+      gap_low = (gap < gap_low) ? gap : gap_low;
+      gap_high = (gap > gap_high) ? gap : gap_high;
+      if (gap > CTU_END_GAP)
+        fail($sformatf("first beat of pair %0d at cycle %0d, %0d cycles after the CTU_END before it (limit %0d)",
+                       4 * c, first[4 * c], gap, CTU_END_GAP));
+      else
+        other_checks++;
+    end
+    $display("workload: first beat of a CTU's first pair %0d to %0d cycles after the CTU_END before it (limit %0d)",
+             gap_low, gap_high, CTU_END_GAP);
   endtask
 
   task automatic run_latency();

@@ -930,6 +930,34 @@ module ccp_tb;
     dec.push_other(200, 56, 56, 8);
     dec.push_ctu_end(3, 0);
     wait_idle(20);
+
+    // Row 2: the first beats of CTU 2 land on the left neighbors of a start in CTU 1, modulo the CTU,
+    // while that start waits for a reference slot behind both passes of the block at (32, 32).
+    dec.gen_row = 2;
+    void'(dec.push_tscpm(32, 32, 32, 32, 0, 0, 0, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(0, 0);
+    dec.push_other(64, 0, 8, 8);
+    void'(dec.push_tscpm(72, 0, 8, 8, 1, 0, 1, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(1, 0);
+    dec.push_other(128, 0, 8, 8);
+    dec.push_ctu_end(2, 0);
+    wait_idle(20);
+
+    // Row 3: a block at the right edge of CTU 2, written ahead of its turn, lands on the left-column
+    // set that a queued start at the left edge of CTU 1 still reads. In coding order the port stops
+    // earlier, at that start's own column 0, so only such a beat reaches the store hold alone. The
+    // two predicted blocks are not written back, so that the chroma beats of CTU 2 come early too.
+    dec.gen_row = 3;
+    dec.push_other(32, 0, 32, 32);
+    dec.gen_recon = 0;
+    void'(dec.push_tscpm(32, 32, 32, 32, 0, 0, 0, dec.texture(dec.gen_style)));
+    dec.push_ctu_end(0, 0);
+    void'(dec.push_tscpm(64, 0, 8, 8, 1, 0, 1, dec.texture(dec.gen_style)));
+    dec.gen_recon = 1;
+    dec.push_ctu_end(1, 0);
+    dec.push_other(184, 0, 8, 8);
+    dec.push_ctu_end(2, 0);
+    wait_idle(20);
     check_status();
   endtask
 

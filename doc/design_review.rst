@@ -34,7 +34,8 @@ not built yet, the row says so.
        reconstruction, and a 32x32 pair takes 542 cycles.
      - One start per component. The Cb parameters of n+1 are derived during
        n's Cr pass.
-     - ``workload`` (pair32_cycles)
+     - ``workload`` (pair32_cycles, and the first beat of each CTU against
+       the CTU_END before it)
    * - O3
      - serious
      - The last beat of a block and the next start in consecutive cycles: the

@@ -489,7 +489,19 @@ With the block idle, the start's co-located luma and neighbors already in the
 buffers, ``conv_valid`` and ``pred_ready`` high, the first beat of row 0 is on
 ``pred_*`` at most 34 cycles after the cycle in which the start is accepted.
 Under the same conditions back-to-back 32x32 Cb and Cr starts give one pair
-every 512 cycles or less.
+every 512 cycles or less, and the first beat of a block follows the last
+beat of the block before it 2 cycles later. At a CTU boundary this holds
+when the first starts of the new CTU are accepted before the CTU_END of the
+CTU to their left, as they are from a decoder that issues each start as soon
+as its samples are written back. That CTU_END then delays none of them, and
+the first beat of the new CTU comes at most 2 cycles after the CTU_END is
+accepted. The testbench's workload run checks both at every CTU boundary
+(512 cycles a pair, first beats 0 cycles after the CTU_END, run
+throughput-1). A start accepted after CTU_END k fetches only once the copy
+of CTU k is done (section Bottom rows and CTU_END). A decoder that holds the
+next CTU's first start until after the CTU_END therefore sees a gap at that
+boundary of about the copy (19 to 27 cycles in that run) and one parameter
+pass.
 
 
 Where requests meet
@@ -541,10 +553,15 @@ left-column store.
    * - Words
      - Range
      - Released
-   * - luma, co-located and neighbors
-     - luma rows max(2y - 1, 0) to 2y + 2H - 1, segments
-       ((2x - 1) mod 128) >> 4 to ((2x + 2W - 1) mod 128) >> 4
+   * - luma, co-located
+     - luma rows 2y to 2y + 2H - 1, segments (2x mod 128) >> 4 to
+       ((2x + 2W - 1) mod 128) >> 4
      - by the time its lane pass has issued its last read
+   * - luma, neighbors
+     - luma rows max(2y - 1, 0) to 2y + 2H - 1, segments
+       ((2x - 1) mod 128) >> 4 to ((2x + 2W - 1) mod 128) >> 4, where they
+       are not co-located
+     - when its neighbor fetch ends
    * - chroma of its component, neighbors and IPF references
      - chroma rows max(y - 1, 0) to y + H - 1, half-word columns
        ((x - 1) mod 64) >> 3 to ((x + W - 1) mod 64) >> 3

@@ -52,6 +52,22 @@ cycles a pair, which is 34% of the clock. The rest covers blocks smaller than
 32x32, whose parameter pass of about 20 cycles is longer than their lane pass,
 and the gaps of a decoder that cannot issue starts back to back.
 
+A CTU boundary costs no lane cycles either, as long as the next CTU's first
+starts are accepted before the CTU_END of the CTU to their left. The work of
+that CTU_END (the drain of the beats before it, the copy of the bottom rows
+to the line buffers and the wait for earlier top-edge fetches) then runs
+beside the lane pass of the new CTU's first block, since starts accepted
+before a CTU_END do not wait for its copy. Take the first 32x32 block of
+CTU 1 at chroma (64, 0). Its luma beat for row 63, segment 3 (modulo the
+CTU) lies in the neighbor range of the last block of CTU 0 at (32, 32), whose
+Cr lane pass is still running. That block holds neighbor words only until
+its neighbor fetch ends, so the beat is written at once and the Cb start of
+(64, 0) fetches during that lane pass. The workload run gives 512 cycles for
+every pair, and the first beat of each CTU 0 cycles after the CTU_END before
+it (run throughput-1). A sequencer that held the word to the end of the Cr
+pass lost 13 to 20 cycles at each boundary (516 a pair on average, run
+whole-2).
+
 
 Samples, words and buffers
 --------------------------

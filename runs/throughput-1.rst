@@ -1,0 +1,79 @@
+throughput-1: no lane gap at a CTU boundary
+===========================================
+
+The workload run gave 516 cycles a pair against the specification's 512
+(run whole-2). Inside a CTU the next pair's first beat came 2 cycles after
+the last beat before it, but the first pair of each CTU came 13 to 20 cycles
+after the CTU_END of the CTU before. We traced the sequencer around each
+CTU_END in the workload run. At the first boundary::
+
+  2420  Cb start of (64, 0) accepted, CTU 1
+  2420  to 2534  its fetch waits: one luma beat accepted before it not yet stored
+  2530  last lane read of the Cr pass of (32, 32), CTU 0; the beat is written
+  2535  fetch of (64, 0) Cb
+  2547  CTU_END 0 accepted
+  2566  first beat of (64, 0) Cb, 22 cycles after the last beat of (32, 32)
+
+The beat was the last luma beat of (64, 0), row 63 and segment 3 modulo the
+CTU. That word lies in the neighbor range of (32, 32), which the sequencer
+held until the block's lane pass ended, co-located and neighbor words alike.
+The start of (64, 0) must wait for every beat accepted before it, so its
+fetch could not run ahead of the lanes. The CTU_END itself delayed nothing
+here, and the copy, the drain and the left-column store ran beside the lane
+pass.
+
+The fix releases neighbor luma words when the fetch ends, as the
+specification's ordering rules already allow, and keeps the co-located words
+until the lane pass has read them (``rtl/ccp_seq.sv``). After it the first
+beat of (64, 0) comes at 2546, 2 cycles after the last beat of (32, 32), and
+CTU_END 0 is accepted at 2547. The workload now checks that the first
+beat of each CTU's first pair comes at most 2 cycles after the CTU_END
+before it. That check fails on the old sequencer with 20, 13 and 20 cycles.
+
+A probe then showed that no run failed without the neighbor luma hold, or
+without either hold on the left-column store. Rows 2 and 3 of the early run
+now make each of them fail (``tb/README.rst``, section Checks of the bench).
+
+Figures, from ``make function`` (sign-off's lock, design, bench, coverage and
+mutants checks), the gate-level check on the synthesized netlist
+(``signoff run signoff/ccp.toml --only gatesim --out build/signoff/gatesim``)
+and synthesis (``make synth THREADS=4``), all in ``build/``:
+
+=========================================== =============== ===============
+Figure                                      before          after
+=========================================== =============== ===============
+``pair32_cycles`` (limit 512)               516             512
+pair intervals                              512 to 532      512 to 512
+first beat of a CTU after its CTU_END       13 to 20        0
+``latency_cycles`` (limit 34)               34              34
+bench runs passing                          12 of 12        12 of 12
+coverage, lines and branches                100%, 100%      100%, 100%
+mutants, all and control                    30/30, 18/20    30/30, 18/20
+gate-level runs on the synthesized netlist  12 of 12        12 of 12
+synthesized cells                           58,354          58,616
+synthesized area (um2)                      27,237.8        27,247.2
+=========================================== =============== ===============
+
+The before column is whole-2 and the synthesis of route-10. ``make function``
+ran once after the fix and once more on the final bench with rows 2 and 3
+of the early run; both gave these figures, and the lines below are from the
+second. The two mutant survivors are the same ones as before
+(``tb/README.rst``)::
+
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: bench_pair32_cycles=512 bench_latency_cycles=34
+
+Not run: the layout of the new RTL, so the gate-level check on the final
+netlist errors (``files.def: there is no file build/ccp/6_final.def``), and
+timing, equivalence and power after layout are not known. Synthesis
+estimates the clock missed by 8 ps before layout (9 ps before the change),
+on a path from the core reset synchronizer to ``rec_luma_ready``.
+
+A start accepted after CTU_END k still waits for the copy of CTU k, even when
+it reads none of the words that the copy writes. A decoder that sends the
+next CTU's first start only after the CTU_END will therefore see a gap of
+about the drain, the copy (19 to 27 cycles from its start to its end in this
+run) and a parameter pass at that boundary.
+The workload's decoder sends it earlier, so this run does not show that case.

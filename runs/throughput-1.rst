@@ -35,9 +35,10 @@ without either hold on the left-column store. Rows 2 and 3 of the early run
 now make each of them fail (``tb/README.rst``, section Checks of the bench).
 
 Figures, from ``make function`` (sign-off's lock, design, bench, coverage and
-mutants checks), the gate-level check on the synthesized netlist
-(``signoff run signoff/ccp.toml --only gatesim --out build/signoff/gatesim``)
-and synthesis (``make synth THREADS=4``), all in ``build/``:
+mutants checks), synthesis (``make synth THREADS=4``) and sign-off's
+gate-level check on the synthesized and final netlists
+(``signoff run signoff/ccp.toml --only gatesim --out build/signoff/gatesim-2``),
+all in ``build/``:
 
 =========================================== =============== ===============
 Figure                                      before          after
@@ -49,7 +50,7 @@ first beat of a CTU after its CTU_END       13 to 20        0
 bench runs passing                          12 of 12        12 of 12
 coverage, lines and branches                100%, 100%      100%, 100%
 mutants, all and control                    30/30, 18/20    30/30, 18/20
-gate-level runs on the synthesized netlist  12 of 12        12 of 12
+gate-level runs, both netlists              24 of 24        24 of 24
 synthesized cells                           58,354          58,616
 synthesized area (um2)                      27,237.8        27,247.2
 =========================================== =============== ===============
@@ -64,16 +65,31 @@ second. The two mutant survivors are the same ones as before
   PASS  coverage     3 of 3 items passed
   PASS  mutants      2 of 2 items passed
   figures: bench_pair32_cycles=512 bench_latency_cycles=34
+  PASS  gatesim      24 of 24 items passed
 
-Not run: the layout of the new RTL, so the gate-level check on the final
-netlist errors (``files.def: there is no file build/ccp/6_final.def``), and
-timing, equivalence and power after layout are not known. Synthesis
-estimates the clock missed by 8 ps before layout (9 ps before the change),
-on a path from the core reset synchronizer to ``rec_luma_ready``.
+The new RTL was then laid out with the committed flow (``make final
+THREADS=4``, build folder ``build/ccp``). The equivalence proof of the placed
+netlist against the RTL (``make equiv``) passed, and the route check passed::
+
+  equiv: 3_place.v is equivalent to the RTL
+  router violations 0, setup WNS 6.71535 ps, hold WNS 10.0332 ps
+  ROUTE CHECK PASSED
+
+Synthesis estimates the clock missed by 8 ps before layout (9 ps before the
+change), on a path from the core reset synchronizer to ``rec_luma_ready``.
+After routing the flow's own report meets setup by 6.7 ps and hold by
+10.0 ps (route-10: 2.2 and 10.1 ps). The design area is 32,474 um2 and
+95,378 instances without taps and fill (route-9: 32,593 um2 and 95,656).
+
+Not run on this layout: the rest of sign-off (timing with extracted
+parasitics at every corner, IR drop, DRC, LVS and power), the project's
+clock, floorplan and scan checks, and the picture. Its timing, drop and
+clock figures are therefore not known, and the README's figures still come
+from route-9 and route-10.
 
 A start accepted after CTU_END k still waits for the copy of CTU k, even when
 it reads none of the words that the copy writes. A decoder that sends the
 next CTU's first start only after the CTU_END will therefore see a gap of
 about the drain, the copy (19 to 27 cycles from its start to its end in this
-run) and a parameter pass at that boundary.
-The workload's decoder sends it earlier, so this run does not show that case.
+run) and a parameter pass at that boundary. The workload's decoder sends it
+earlier, so this run does not show that case.

@@ -94,7 +94,7 @@ early: $(WORK)/3_place.def
 # clock tree
 $(KEYS)/cts: $(VARS) $(RESULTS)/3_place.odb FORCE
 	@$(KEY) cts $@ $(VARS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	  flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl $(LAYOUT_SDC)
+	  flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/sram_clock.tcl $(LAYOUT_SDC)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts
 	$(FLOW) do-cts
@@ -184,7 +184,7 @@ check-netlist:
 # shift through all 17 chains, lengths traced in the netlist and held to the stitch report
 scan-sim: check-netlist
 	$(PYTHON_EXE) tests/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(CHECKS)/cells
-	$(PYTHON_EXE) tests/scan_chains.py $(CHECK_NET) $(CHECKS)/scan/chains.svh --stitch-log $(LOGS)/3_*.log
+	$(PYTHON_EXE) tests/scan_chains.py $(CHECK_NET) $(CHECKS)/scan/chains.svh --stitch-log $(LOGS)/3_*.log $(LOGS)/4_*.log
 	$(SIM_RUN) scan_tb $(SIM_NETLIST) -I $(CHECKS)/scan $(CHECK_NET) $(CHECKS)/cells/*.v $(SIM_RAMS) tests/scan_tb.sv \
 	  2>&1 | tee $(CHECKS)/scan/run.log | grep -v warning; test $${PIPESTATUS[0]} -eq 0
 

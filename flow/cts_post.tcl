@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CCP_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

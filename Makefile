@@ -66,7 +66,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan
 # placement, with the scan chains stitched after global placement
 $(KEYS)/place: $(VARS) $(RESULTS)/2_floorplan.odb FORCE
 	@$(KEY) place $@ $(VARS) $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-	  flow/place_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/route_layers.tcl
+	  flow/place_regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/route_layers.tcl
 
 $(RESULTS)/3_place.odb: $(KEYS)/place
 	$(FLOW) do-place

@@ -4,6 +4,8 @@
 
 namespace eval ccp {}
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # The clock port that a net comes from, through buffers, inverters and clock gates.
 proc ccp::clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

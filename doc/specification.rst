@@ -563,3 +563,121 @@ up to three cycles before its read-modify-write, so that half-word beats that
 come every second cycle still merge. Bank priority is lane read,
 then neighbor read, then write-back, so write-back is slowed only in the
 cycles in which its bank is read.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop. Synthesis maps the registers to DFFHQN,
+and after the floorplan each one is swapped for the SDFH of the same drive and
+Vt, with its SE pin on ``scan_en``. The test enable of every clock gate is on
+``scan_en`` too, so all registers are clocked while a chain shifts. SDFH has
+only an inverted output, so a chain inverts at every stage.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops
+   * - 0 to 15
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``,
+       south edge, chain 0 in the west
+     - the core's flops and the spare flops in 16 chains of equal length
+       (within one flop)
+   * - 16
+     - ``reg_clk``
+     - ``scan_in[16]``, ``scan_out[16]``, south edge, east end
+     - the register port's flops
+
+The chains are stitched twice. After global placement they are stitched by
+location, so that placement and repair see nets of a realistic length. Once
+the clock tree is built they are stitched again, this time in the order of the
+tree. A depth-first walk from the clock port takes, at every clock net, the
+nearest of its flops and of the branches below it, measured from the flop
+taken last. A chain therefore takes all flops of one leaf buffer in a row and
+then moves on to a neighboring leaf of the same branch. Between two flops of
+one leaf the clock paths share everything down to the leaf buffer, and the
+timer credits the derate of that shared part back, so a shift path needs no
+hold buffer for clock skew. The walk over the ``clk`` tree is cut into 16
+pieces of equal count, and each piece takes the port pair nearest its middle,
+west to east.
+
+The first and last flop of each chain are chosen for the ports. Port budgets
+count from the mean clock arrival, so at the tree step these flops are taken
+from those whose clock lies within 2 ps of that mean at both corners (on wires
+estimated from the placement), each the nearest to its port and to the chain
+end that it joins. A scan port then sees nearly the same clock as the
+reference of its budget (half the clock period in both modes) at the slow and
+the fast corner.
+On the routed layout of run scan-1 these flops sit within 19 ps of the mean at
+SS and 9 ps at FF. What is left is the derate spread between the reference's
+late and the port flop's early arrival, about 40 ps at SS, which no choice of
+flop removes, and the hold buffers that the same spread asks for at FF.
+
+This is the fix for the one setup miss of run route-10. There the first flop
+of chain 0 had its clock 42 ps before the reference at SS and 49 ps after it at
+FF, so hold at FF took eight buffers on the port path, and at SS those buffers
+were 3.5 ps too slow. Each scan port has a buffer of its own at the pin.
+
+No chain ends on the first stage of a synchronizer, whose output would
+otherwise reach ``scan_out`` in the functional mode. Both stitch steps hold
+to that rule, and the floorplan check (``make check-floorplan``) checks it
+with the chain lengths, the clock of every chain and the ``scan_en``
+connection of every SE pin. ``make scan-sim`` shifts a pattern through all 17
+chains of the netlist and compares each length with the last stitch report.
+
+In the functional mode ``scan_en`` is held low by case analysis. In the
+layout's constraints it is not held but timed against ``clk``, so that repair
+also builds the ``scan_en`` tree and fixes hold on the SI pins.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells for a later metal-only ECO. They are placed in
+66 groups of 12 cells, 792 cells in all, which is about 1% of the instances.
+
+.. list-table:: One group of spare cells (RVT)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - TIELOx1
+     - 1
+   * - INVx2
+     - 2
+   * - BUFx4
+     - 1
+   * - NAND2x1
+     - 2
+   * - NOR2x1
+     - 2
+   * - AOI22x1
+     - 1
+   * - OAI22x1
+     - 1
+   * - XOR2x1
+     - 1
+   * - SDFHx1
+     - 1
+
+The groups are created after global placement on a square grid over the
+core. Grid points on a macro, within 2 um of one, or in the west strip of
+input registers are left out, so the groups fall into the datapath region in
+the east, the channels between the macro columns and the spine between the
+tiers. The pitch comes out near 20 um, so a gate is found within about 10 um
+of any point in those areas. Detailed placement then makes the groups legal.
+
+Every input of a group is tied low by its own tie cell, and the outputs are
+left open. The gates and the tie cell are marked dont_touch, so that repair
+neither sizes nor removes them. The flop is left free of dont_touch, because
+the tree builder stops on a dont_touch sink. It is clocked by ``clk`` as a sink
+of the tree, its D input is tied low, and it sits on a scan chain like any
+other flop, so that it is tested and no flop is left outside a chain.
+
+An ECO uses a spare by disconnecting the inputs it needs from the tie net and
+connecting them and the output to the logic with new wires, on the routed
+database, with incremental global routing and detailed routing of the changed
+nets. The base layers stay as they are. A spare flop is taken off its chain by
+joining its neighbors on the chain, and its D pin is taken off the tie net.

@@ -151,7 +151,7 @@ for {set index 0} {$index < 17} {incr index} {
     }
     if {$buffer eq ""} {
       set buffer [odb::dbInst_create $block $buffer_master "scan_${side}_buffer_$index"]
-      set inner [odb::dbNet_create $block "scan_${side}_buffer_$index"]
+      set inner [odb::dbNet_create $block "scan_${side}_${index}_buffered"]
       if {$side eq "in"} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner

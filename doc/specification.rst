@@ -616,10 +616,13 @@ SS and 9 ps at FF. What is left is the derate spread between the reference's
 late and the port flop's early arrival, about 40 ps at SS, which no choice of
 flop removes, and the hold buffers that the same spread asks for at FF.
 
-This is the fix for the one setup miss of run route-10. There the first flop
-of chain 0 had its clock 42 ps before the reference at SS and 49 ps after it at
-FF, so hold at FF took eight buffers on the port path, and at SS those buffers
-were 3.5 ps too slow. Each scan port has a buffer of its own at the pin.
+This choice removes the clock skew behind the one setup miss of run route-10.
+There the first flop of chain 0 had its clock 42 ps before the reference at SS
+and 49 ps after it at FF, so hold at FF took eight buffers on the port path,
+and at SS those buffers were 3.5 ps too slow. The derate spread alone still
+asks for six or seven hold buffers on a port path, and on run scan-2
+``scan_in[1]`` misses setup at SS by 2.4 ps, so the scan port paths are not
+yet closed. Each scan port has a buffer of its own at the pin.
 
 No chain ends on the first stage of a synchronizer, whose output would
 otherwise reach ``scan_out`` in the functional mode. Both stitch steps hold

@@ -159,7 +159,9 @@ Not checked
 The whole sign-off was not run on either layout. Equivalence and the rtl
 check have therefore not yet seen the spare flops, which are registers with
 no counterpart in the RTL, and LVS, DRC, IR drop, power and sign-off's clock
-checks have not seen the new layout. The clock figures of ``make
-clock-report`` (insertion delay, skew, SRAM clock offsets) were not taken, and
-the tree now has 66 more sinks. The SLVT share is 26.3% (``make
+checks have not seen the new layout. ``make clock-report`` on scan-2 gives an
+insertion delay of 369.1 ps (353.5 on route-10, limit 380), a skew of 81.7 ps
+(76.7, limit 60) and 12 of 20 SRAM clock pins in their window (13); the tree
+was built again on the changed placement with 66 more sinks, and we have not
+looked further into the 5 ps of skew. The SLVT share is 26.3% (``make
 check-vt-share``, limit 32%).

@@ -1,5 +1,5 @@
 Meissa-CCP specification
-=================
+========================
 
 Meissa-CCP is the chroma predictor of an AVS3 8K decoder. For every chroma
 block coded with two-step cross-component prediction (TSCPM) it fits a linear
@@ -635,7 +635,7 @@ The levels share the 21 mV as follows.
    * - SRAM pins
      - 7.5 mA (256x32) or 10 mA (256x128) over the M4 pins and their vias
      - 2
-=======
+
 Scan
 ~~~~
 

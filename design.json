@@ -3,7 +3,8 @@
   "files": ["rtl/ccp_pkg.sv", "rtl/ccp_sync.sv", "rtl/ccp_clock_gate.sv", "rtl/ccp_sram_bank.sv",
             "rtl/ccp_regs.sv", "rtl/ccp_seq.sv", "rtl/ccp_writeback.sv", "rtl/ccp_neighbor.sv",
             "rtl/ccp_param.sv", "rtl/ccp_lane.sv", "rtl/ccp_lane_array.sv", "rtl/ccp_downsample.sv",
-            "rtl/ccp_fusion.sv", "rtl/ccp_ipf.sv", "rtl/ccp_output.sv", "rtl/ccp.sv"],
+            "rtl/ccp_fusion.sv", "rtl/ccp_ipf.sv", "rtl/ccp_output.sv", "rtl/ccp_channel_mux.sv",
+            "rtl/ccp_channel_pick.sv", "rtl/ccp.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.6896, "target_ns": 0.6896},
              {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}],

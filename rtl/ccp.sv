@@ -214,6 +214,12 @@ module ccp
   logic                    store_luma_set;
   logic [5:0]              store_luma_pair;
   logic [1:0][9:0]         store_luma_data;
+  logic [3:0]              merge_luma_select;
+  logic [159:0]            merge_luma_word;
+  logic [1:0]              merge_chroma_select;
+  logic [159:0]            merge_chroma_word;
+  logic [3:0]              copy_select;
+  logic [159:0]            copy_word;
   logic                    store_chroma_read;
   logic                    store_chroma_comp;
   logic                    store_chroma_set;
@@ -260,7 +266,12 @@ module ccp
     .bank_addr           (wb_addr),
     .bank_wdata          (wb_wdata),
     .bank_gnt            (wb_gnt),
-    .bank_read_data      (bank_read_data),
+    .merge_luma_select   (merge_luma_select),
+    .merge_luma_word     (merge_luma_word),
+    .merge_chroma_select (merge_chroma_select),
+    .merge_chroma_word   (merge_chroma_word),
+    .copy_select         (copy_select),
+    .copy_word           (copy_word),
     .store_luma_read     (store_luma_read),
     .store_luma_set      (store_luma_set),
     .store_luma_pair     (store_luma_pair),
@@ -280,6 +291,10 @@ module ccp
   logic [BANKS-1:0]        nb_req;
   logic [BANKS-1:0][7:0]   nb_addr;
   logic [BANKS-1:0]        nb_gnt;
+  logic [1:0][5:0][15:0]   nb_luma_select;
+  logic [1:0][9:0]         nb_luma_read;
+  logic [3:0]              nb_chroma_select;
+  logic [159:0]            nb_chroma_word;
   logic                    pairs_valid;
   logic [3:0][9:0]         pair_luma;
   logic [3:0][9:0]         pair_chroma;
@@ -304,7 +319,12 @@ module ccp
     .bank_req         (nb_req),
     .bank_addr        (nb_addr),
     .bank_gnt         (nb_gnt),
-    .bank_read_data   (bank_read_data),
+    .luma_select0     (nb_luma_select[0]),
+    .luma_select1     (nb_luma_select[1]),
+    .luma_read0       (nb_luma_read[0]),
+    .luma_read1       (nb_luma_read[1]),
+    .chroma_bank_select(nb_chroma_select),
+    .chroma_read_word (nb_chroma_word),
     .store_luma_read  (store_luma_read),
     .store_luma_set   (store_luma_set),
     .store_luma_pair  (store_luma_pair),
@@ -334,6 +354,8 @@ module ccp
   lane_tag_t  lane_tag;
   logic       lane_ready;
   logic       pass_done;
+  logic [3:0] lane_bank_select;
+  logic [159:0] lane_read_word;
 
   ccp_seq u_seq (
     .clk                (clk),
@@ -387,7 +409,132 @@ module ccp
     .bank_write         (bank_write),
     .bank_address       (bank_address),
     .bank_write_data    (bank_write_data),
-    .bank_read_data     (bank_read_data)
+    .lane_bank_select   (lane_bank_select),
+    .lane_read_word     (lane_read_word)
+  );
+
+  // Read buses through the macro channels. Each stage stands in the channel that faces the pins
+  // of its banks, named a to d from west to east, so that one bus per reader leaves the macro
+  // field. A chroma bank's 256x32 macro faces another channel than its 256x128 macro, so the
+  // chroma stages are split into a 128-bit and a 32-bit slice.
+  logic [159:0] lane_channel_c;
+  logic [31:0]  nb_chroma_channel_a;
+  logic [159:0] merge_luma_channel_c;
+  logic [159:0] copy_channel_d;
+
+  // lanes
+  ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_lane_mux_c (
+    .select  (lane_bank_select[1:0]),
+    .data    ({bank_read_data[1], bank_read_data[0]}),
+    .incoming('0),
+    .outgoing(lane_channel_c)
+  );
+
+  ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_lane_mux_d (
+    .select  (lane_bank_select[3:2]),
+    .data    ({bank_read_data[3], bank_read_data[2]}),
+    .incoming(lane_channel_c),
+    .outgoing(lane_read_word)
+  );
+
+  // neighbor luma samples, two a cycle
+  for (genvar k = 0; k < 2; k++) begin : g_neighbor_luma
+    logic [9:0] channel_a;
+    logic [9:0] channel_c;
+
+    ccp_channel_pick #(.INPUTS(2)) u_neighbor_luma_a (
+      .select  (nb_luma_select[k][5:4]),
+      .data    ({bank_read_data[7], bank_read_data[6]}),
+      .incoming('0),
+      .outgoing(channel_a)
+    );
+
+    ccp_channel_pick #(.INPUTS(2)) u_neighbor_luma_c (
+      .select  (nb_luma_select[k][1:0]),
+      .data    ({bank_read_data[1], bank_read_data[0]}),
+      .incoming(channel_a),
+      .outgoing(channel_c)
+    );
+
+    ccp_channel_pick #(.INPUTS(2)) u_neighbor_luma_d (
+      .select  (nb_luma_select[k][3:2]),
+      .data    ({bank_read_data[3], bank_read_data[2]}),
+      .incoming(channel_c),
+      .outgoing(nb_luma_read[k])
+    );
+  end
+
+  // neighbor chroma words, selects in the order ctu_cb, ctu_cr, line_cb, line_cr
+  ccp_channel_mux #(.WIDTH(32), .INPUTS(2)) u_neighbor_chroma_a (
+    .select  (nb_chroma_select[3:2]),
+    .data    ({bank_read_data[9][159:128], bank_read_data[8][159:128]}),
+    .incoming('0),
+    .outgoing(nb_chroma_channel_a)
+  );
+
+  ccp_channel_mux #(.WIDTH(128), .INPUTS(4)) u_neighbor_chroma_b (
+    .select  (nb_chroma_select),
+    .data    ({bank_read_data[9][127:0], bank_read_data[8][127:0], bank_read_data[5][127:0], bank_read_data[4][127:0]}),
+    .incoming('0),
+    .outgoing(nb_chroma_word[127:0])
+  );
+
+  ccp_channel_mux #(.WIDTH(32), .INPUTS(2)) u_neighbor_chroma_c (
+    .select  (nb_chroma_select[1:0]),
+    .data    ({bank_read_data[5][159:128], bank_read_data[4][159:128]}),
+    .incoming(nb_chroma_channel_a),
+    .outgoing(nb_chroma_word[159:128])
+  );
+
+  // write-back merge reads
+  ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_merge_luma_c (
+    .select  (merge_luma_select[1:0]),
+    .data    ({bank_read_data[1], bank_read_data[0]}),
+    .incoming('0),
+    .outgoing(merge_luma_channel_c)
+  );
+
+  ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_merge_luma_d (
+    .select  (merge_luma_select[3:2]),
+    .data    ({bank_read_data[3], bank_read_data[2]}),
+    .incoming(merge_luma_channel_c),
+    .outgoing(merge_luma_word)
+  );
+
+  ccp_channel_mux #(.WIDTH(128), .INPUTS(2)) u_merge_chroma_b (
+    .select  (merge_chroma_select),
+    .data    ({bank_read_data[5][127:0], bank_read_data[4][127:0]}),
+    .incoming('0),
+    .outgoing(merge_chroma_word[127:0])
+  );
+
+  ccp_channel_mux #(.WIDTH(32), .INPUTS(2)) u_merge_chroma_c (
+    .select  (merge_chroma_select),
+    .data    ({bank_read_data[5][159:128], bank_read_data[4][159:128]}),
+    .incoming('0),
+    .outgoing(merge_chroma_word[159:128])
+  );
+
+  // line-buffer copy, carried west from ctu_luma2 and ctu_luma3, then ctu_cb and ctu_cr
+  ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_line_copy_d (
+    .select  (copy_select[1:0]),
+    .data    ({bank_read_data[3], bank_read_data[2]}),
+    .incoming('0),
+    .outgoing(copy_channel_d)
+  );
+
+  ccp_channel_mux #(.WIDTH(32), .INPUTS(2)) u_line_copy_c (
+    .select  (copy_select[3:2]),
+    .data    ({bank_read_data[5][159:128], bank_read_data[4][159:128]}),
+    .incoming(copy_channel_d[159:128]),
+    .outgoing(copy_word[159:128])
+  );
+
+  ccp_channel_mux #(.WIDTH(128), .INPUTS(2)) u_line_copy_b (
+    .select  (copy_select[3:2]),
+    .data    ({bank_read_data[5][127:0], bank_read_data[4][127:0]}),
+    .incoming(copy_channel_d[127:0]),
+    .outgoing(copy_word[127:0])
   );
 
   // parameter unit

@@ -17,7 +17,12 @@ module ccp_neighbor
   output logic [BANKS-1:0]        bank_req,
   output logic [BANKS-1:0][7:0]   bank_addr,
   input  logic [BANKS-1:0]        bank_gnt,
-  input  logic [BANKS-1:0][159:0] bank_read_data,
+  output logic [5:0][15:0]        luma_select0,
+  output logic [5:0][15:0]        luma_select1,
+  input  logic [9:0]              luma_read0,
+  input  logic [9:0]              luma_read1,
+  output logic [3:0]              chroma_bank_select,
+  input  logic [159:0]            chroma_read_word,
   output logic                    store_luma_read,
   output logic                    store_luma_set,
   output logic [5:0]              store_luma_pair,
@@ -466,8 +471,8 @@ module ccp_neighbor
   logic [1:0]      chroma_stage2_kind;
   logic [5:0]      chroma_stage2_tag;
   logic            chroma_stage2_store;
-  logic [BANKS-1:0] chroma_stage2_bank;
-  logic [3:0][15:0] chroma_stage2_select;
+  logic [3:0]      chroma_stage2_bank;
+  logic [15:0]     chroma_stage2_select;
   logic            chroma_stage2_top_write;
   logic [1:0]      chroma_stage2_top_group;
 
@@ -515,11 +520,11 @@ module ccp_neighbor
     chroma_stage2_kind <= chroma_stage1_kind;
     chroma_stage2_tag <= chroma_stage1_tag;
     chroma_stage2_store <= chroma_stage1_store;
-    chroma_stage2_bank <= chroma_stage1_bank;
     for (int j = 0; j < 4; j++) begin
-      for (int i = 0; i < 16; i++) begin
-        chroma_stage2_select[j][i] <= chroma_stage1_bank[CHROMA_BANK[j]] & (chroma_stage1_index == i);
-      end
+      chroma_stage2_bank[j] <= chroma_stage1_bank[CHROMA_BANK[j]];
+    end
+    for (int i = 0; i < 16; i++) begin
+      chroma_stage2_select[i] <= chroma_stage1_index == i;
     end
     chroma_stage2_top_write <= chroma_stage1_top_write;
     chroma_stage2_top_group <= chroma_stage1_top_group;
@@ -541,22 +546,14 @@ module ccp_neighbor
   logic [10:0]     average_sum;
   logic            average_ready;
 
-  // Luma samples are picked by one-hot selects of bank and place, registered a cycle ahead,
-  // because the average must still fit behind them in this cycle.
-  always_comb begin
-    luma_pick0 = '0;
-    luma_pick1 = '0;
-    chroma_word = '0;
-    for (int j = 0; j < 6; j++) begin
-      for (int i = 0; i < 16; i++) begin
-        luma_pick0 = luma_pick0 | (bank_read_data[LUMA_BANK[j]][10*i +: 10] & {10{luma_stage2_select0[j][i]}});
-        luma_pick1 = luma_pick1 | (bank_read_data[LUMA_BANK[j]][10*i +: 10] & {10{luma_stage2_select1[j][i]}});
-      end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      chroma_word = chroma_word | (bank_read_data[b] & {160{chroma_stage2_bank[b]}});
-    end
-  end
+  // Luma samples are picked in the macro channels by one-hot selects of bank and place,
+  // registered a cycle ahead, because the average must still fit behind them in this cycle.
+  assign luma_select0 = luma_stage2_select0;
+  assign luma_select1 = luma_stage2_select1;
+  assign luma_pick0 = luma_read0;
+  assign luma_pick1 = luma_read1;
+  assign chroma_bank_select = chroma_stage2_bank;
+  assign chroma_word = chroma_read_word;
 
   assign luma_sample0 = luma_stage2_store ? store_luma_data[0] : luma_pick0;
   assign luma_sample1 = luma_stage2_store ? store_luma_data[1] : luma_pick1;
@@ -606,10 +603,8 @@ module ccp_neighbor
 
   always_comb begin
     chroma_pick = '0;
-    for (int j = 0; j < 4; j++) begin
-      for (int i = 0; i < 16; i++) begin
-        chroma_pick = chroma_pick | (bank_read_data[CHROMA_BANK[j]][10*i +: 10] & {10{chroma_stage2_select[j][i]}});
-      end
+    for (int i = 0; i < 16; i++) begin
+      chroma_pick = chroma_pick | (chroma_word[10*i +: 10] & {10{chroma_stage2_select[i]}});
     end
   end
 

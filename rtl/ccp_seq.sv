@@ -59,7 +59,8 @@ module ccp_seq
   output logic [BANKS-1:0]        bank_write,
   output logic [BANKS-1:0][7:0]   bank_address,
   output logic [BANKS-1:0][159:0] bank_write_data,
-  input  logic [BANKS-1:0][159:0] bank_read_data
+  output logic [3:0]              lane_bank_select,
+  input  logic [159:0]            lane_read_word
 );
 
   localparam int ENTRIES = 4;
@@ -558,6 +559,10 @@ module ccp_seq
     read_stage2_bank <= read_stage1_bank;
   end
 
+  for (genvar b = 0; b < 4; b++) begin : g_lane_select
+    assign lane_bank_select[b] = read_stage2_bank == b;
+  end
+
   // Lane FIFO: a head register that drives the lane ports and three entries behind it. A word
   // goes straight to the head when the head is free and nothing waits before it.
   logic [159:0] lane_body_word [3];
@@ -573,7 +578,7 @@ module ccp_seq
   logic         lane_from_body;
   logic         lane_head_clk;
 
-  assign lane_incoming = bank_read_data[read_stage2_bank];
+  assign lane_incoming = lane_read_word;
   assign lane_pop = lane_valid & lane_ready;
   assign lane_head_take = ~lane_valid | lane_pop;
   assign lane_from_body = lane_head_take & (lane_body_count != 2'd0);

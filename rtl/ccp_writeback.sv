@@ -45,7 +45,12 @@ module ccp_writeback
   output logic [BANKS-1:0][7:0]   bank_addr,
   output logic [BANKS-1:0][159:0] bank_wdata,
   input  logic [BANKS-1:0]        bank_gnt,
-  input  logic [BANKS-1:0][159:0] bank_read_data,
+  output logic [3:0]              merge_luma_select,
+  input  logic [159:0]            merge_luma_word,
+  output logic [1:0]              merge_chroma_select,
+  input  logic [159:0]            merge_chroma_word,
+  output logic [3:0]              copy_select,
+  input  logic [159:0]            copy_word,
   input  logic                    store_luma_read,
   input  logic                    store_luma_set,
   input  logic [5:0]              store_luma_pair,
@@ -281,6 +286,12 @@ module ccp_writeback
   assign beat_mask[1] = chroma_head_col[0] ? {chroma_head_mask, 8'd0} : {8'd0, chroma_head_mask};
 
   assign luma_pop = beat_pop[0];
+
+  // merge reads come back on the channel read buses
+  assign merge_luma_select = merge_bank[0][BANK_CTU_LUMA +: 4];
+  assign merge_chroma_select = merge_bank[1][BANK_CTU_CB +: 2];
+  assign merge_read_data[0] = merge_luma_word;
+  assign merge_read_data[1] = merge_chroma_word;
   assign chroma_pop = beat_pop[1];
 
   // Popped beats wait in a ring of two beat registers before they meet the merge register, so
@@ -382,13 +393,6 @@ module ccp_writeback
     // merge register
     assign same_word = merge_valid[p] & (merge_bank[p] == taken_bank[p]) & (merge_address[p] == taken_address[p]);
     assign full = &merge_fill[p];
-
-    always_comb begin
-      merge_read_data[p] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        merge_read_data[p] = merge_read_data[p] | (bank_read_data[b] & {160{merge_bank[p][b]}});
-      end
-    end
 
     assign merge_write_req[p] = merge_valid[p] & full & (merge_phase[p] == PHASE_COLLECT);
     assign merge_read_req[p] = merge_valid[p] & (merge_phase[p] == PHASE_READ);
@@ -576,16 +580,21 @@ module ccp_writeback
     end
   end
 
-  // line buffers are written straight from the source bank's read register
+  // Line buffers are written from the source bank's read register, which the copy bus carries
+  // west through the channels. Its select follows the item in stage 2, the cycle of the write.
+  assign copy_select[0] = ~copy_stage2_item[3] & ~copy_stage2_item[0];
+  assign copy_select[1] = ~copy_stage2_item[3] & copy_stage2_item[0];
+  assign copy_select[2] = copy_stage2_item[3] & ~copy_stage2_item[2];
+  assign copy_select[3] = copy_stage2_item[3] & copy_stage2_item[2];
+
   for (genvar b = 0; b < 4; b++) begin : g_luma_wdata
     assign bank_wdata[b] = merge_data[0];
   end
   assign bank_wdata[BANK_CTU_CB] = merge_data[1];
   assign bank_wdata[BANK_CTU_CR] = merge_data[1];
-  assign bank_wdata[BANK_LINE_LUMA] = bank_read_data[BANK_CTU_LUMA + 2];
-  assign bank_wdata[BANK_LINE_LUMA + 1] = bank_read_data[BANK_CTU_LUMA + 3];
-  assign bank_wdata[BANK_LINE_CB] = bank_read_data[BANK_CTU_CB];
-  assign bank_wdata[BANK_LINE_CR] = bank_read_data[BANK_CTU_CR];
+  for (genvar b = BANK_LINE_LUMA; b < BANKS; b++) begin : g_line_wdata
+    assign bank_wdata[b] = copy_word;
+  end
 
   // left-column store writes, one cycle behind the head
   logic       luma_store_write;

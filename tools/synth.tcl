@@ -26,6 +26,11 @@ set_tie_cells -per_port -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL
 set_register_policy keep
 set_keep_registers
 
+# The read-bus stages stay modules of their own, so that their cells keep
+# their instance's name in the flat netlist and the placement binds them to
+# their macro channel.
+set_keep_hierarchy ccp_channel_mux ccp_channel_pick
+
 # clock gates from register enables
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
@@ -34,7 +39,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -effort high -stages $results/1_2_stages
 
-write_netlist $results/1_2_yosys.v
+write_netlist -flat -paths $results/1_2_yosys.v
 write_register_record $results/1_2_yosys.registers.tsv
 write_hints $results/1_2_hints
 report_results > $reports/synth_results.txt

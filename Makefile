@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KEY = $(PYTHON_EXE) flow/stage_key.py
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place cts route final gds image check-floorplan early clean FORCE \
+.PHONY: synth floorplan place cts route final gds image check-floorplan early clean FORCE field-crossings \
   clock-report check-clock-layers check-vt-share check-derates power-sources
 .DELETE_ON_ERROR:
 
@@ -86,6 +86,13 @@ CHECK_DEF ?= $(WORK)/3_place.def
 check-floorplan: $(CHECK_DEF) $(VARS)
 	. $(VARS) && DEF_FILE=$(abspath $(CHECK_DEF)) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^\[INFO\|^read' | tee $(REPORTS)/check_floorplan.txt; test $${PIPESTATUS[0]} -eq 0
+
+# signal nets across each macro column, buffers and inverters of a layout
+# (FIELD_ODB, default the global routes)
+FIELD_ODB ?= $(RESULTS)/5_1_grt.odb
+field-crossings:
+	ODB_FILE=$(FIELD_ODB) $(PNR_RUN) scripts/field_crossings.tcl 2>&1 | grep -v '^\[INFO\|^read\|^generated' \
+	  | tee $(REPORTS)/field_crossings.txt; test $${PIPESTATUS[0]} -eq 0
 
 # sign-off's early checks (constraints, taps) on the placed DEF
 early: $(WORK)/3_place.def

@@ -414,12 +414,17 @@ module ccp
   );
 
   // Read buses through the macro channels. Each stage stands in the channel that faces the pins
-  // of its banks, named a to d from west to east, so that one bus per reader leaves the macro
-  // field. A chroma bank's 256x32 macro faces another channel than its 256x128 macro, so the
-  // chroma stages are split into a 128-bit and a 32-bit slice.
+  // of its banks, named a to d from west to east, so that one bus per reader and channel leaves
+  // the macro field. Buses to the lanes and the line banks pass from channel to channel toward
+  // their reader. The neighbor unit and the write-back stand in the spine, so each channel sends
+  // them its own part and the reader ORs the parts, which keeps those buses from running past
+  // the reader and back. A chroma bank's 256x32 macro faces another channel than its 256x128
+  // macro, so the chroma stages are split into a 128-bit and a 32-bit slice.
   logic [159:0] lane_channel_c;
   logic [31:0]  nb_chroma_channel_a;
+  logic [31:0]  nb_chroma_channel_c;
   logic [159:0] merge_luma_channel_c;
+  logic [159:0] merge_luma_channel_d;
   logic [159:0] copy_channel_d;
 
   // lanes
@@ -441,27 +446,27 @@ module ccp
   for (genvar k = 0; k < 2; k++) begin : g_neighbor_luma
     logic [9:0] channel_a;
     logic [9:0] channel_c;
+    logic [9:0] channel_d;
 
     ccp_channel_pick #(.INPUTS(2)) u_neighbor_luma_a (
-      .select  (nb_luma_select[k][5:4]),
-      .data    ({bank_read_data[7], bank_read_data[6]}),
-      .incoming('0),
-      .outgoing(channel_a)
+      .select(nb_luma_select[k][5:4]),
+      .data  ({bank_read_data[7], bank_read_data[6]}),
+      .sample(channel_a)
     );
 
     ccp_channel_pick #(.INPUTS(2)) u_neighbor_luma_c (
-      .select  (nb_luma_select[k][1:0]),
-      .data    ({bank_read_data[1], bank_read_data[0]}),
-      .incoming(channel_a),
-      .outgoing(channel_c)
+      .select(nb_luma_select[k][1:0]),
+      .data  ({bank_read_data[1], bank_read_data[0]}),
+      .sample(channel_c)
     );
 
     ccp_channel_pick #(.INPUTS(2)) u_neighbor_luma_d (
-      .select  (nb_luma_select[k][3:2]),
-      .data    ({bank_read_data[3], bank_read_data[2]}),
-      .incoming(channel_c),
-      .outgoing(nb_luma_read[k])
+      .select(nb_luma_select[k][3:2]),
+      .data  ({bank_read_data[3], bank_read_data[2]}),
+      .sample(channel_d)
     );
+
+    assign nb_luma_read[k] = channel_a | channel_c | channel_d;
   end
 
   // neighbor chroma words, selects in the order ctu_cb, ctu_cr, line_cb, line_cr
@@ -482,9 +487,11 @@ module ccp
   ccp_channel_mux #(.WIDTH(32), .INPUTS(2)) u_neighbor_chroma_c (
     .select  (nb_chroma_select[1:0]),
     .data    ({bank_read_data[5][159:128], bank_read_data[4][159:128]}),
-    .incoming(nb_chroma_channel_a),
-    .outgoing(nb_chroma_word[159:128])
+    .incoming('0),
+    .outgoing(nb_chroma_channel_c)
   );
+
+  assign nb_chroma_word[159:128] = nb_chroma_channel_a | nb_chroma_channel_c;
 
   // write-back merge reads
   ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_merge_luma_c (
@@ -497,9 +504,11 @@ module ccp
   ccp_channel_mux #(.WIDTH(160), .INPUTS(2)) u_merge_luma_d (
     .select  (merge_luma_select[3:2]),
     .data    ({bank_read_data[3], bank_read_data[2]}),
-    .incoming(merge_luma_channel_c),
-    .outgoing(merge_luma_word)
+    .incoming('0),
+    .outgoing(merge_luma_channel_d)
   );
+
+  assign merge_luma_word = merge_luma_channel_c | merge_luma_channel_d;
 
   ccp_channel_mux #(.WIDTH(128), .INPUTS(2)) u_merge_chroma_b (
     .select  (merge_chroma_select),

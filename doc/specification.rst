@@ -563,3 +563,134 @@ up to three cycles before its read-modify-write, so that half-word beats that
 come every second cycle still merge. Bank priority is lane read,
 then neighbor read, then write-back, so write-back is slowed only in the
 cycles in which its bank is read.
+
+Floorplan
+~~~~~~~~~
+
+The die is 233.766 x 195.480 um. The twenty macros stand in two tiers of eight
+columns in the west part of the core, with the spine between the tiers, a
+west strip for the reconstruction input registers and the east region beside
+the field. From west to east the columns hold the line buffers, the CTU
+chroma banks and the four CTU luma banks. Macros are placed R0 or MY, so that
+the pin edges of neighboring columns face each other across four channels of
+12 um, named a to d from west to east, and the back edges abut. A 256x128
+macro holds bits 0 to 127 of its bank and the 256x32 macro bits 128 to 159,
+and the two halves of a chroma bank face different channels.
+
+.. list-table:: Macro channels (x on the core of run channel-mux)
+   :header-rows: 1
+
+   * - Channel
+     - x (um)
+     - Bank halves whose pins face it
+   * - a
+     - 26.88 to 38.88
+     - line_luma0 and line_luma1, both halves; line_cb and line_cr, bits 128 to 159
+   * - b
+     - 63.96 to 75.96
+     - line_cb, line_cr, ctu_cb and ctu_cr, bits 0 to 127
+   * - c
+     - 101.04 to 113.04
+     - ctu_cb and ctu_cr, bits 128 to 159; ctu_luma0 and ctu_luma1, both halves
+   * - d
+     - 146.48 to 158.48
+     - ctu_luma2 and ctu_luma3, both halves
+
+Read buses
+^^^^^^^^^^
+
+Each bank's read data register stands in the channel that its macro faces,
+bit by bit. The readers do not reach into the field. Every channel selects
+the word or sample of its own banks for each reader, from one-hot selects
+that the reader drives from its stage-2 registers, and gives zero when none
+of its banks is selected. A reader's bus is then the OR of its channels'
+parts. The buses to the lane FIFO and to the line banks pass from channel to
+channel toward their reader. The neighbor unit and the write-back stand in
+the spine, so their parts come from each channel separately and are ORed at
+the reader, which keeps these buses from running past the reader and back.
+The stages are combinational, and every read keeps its latency of two cycles
+from grant to data.
+
+.. list-table:: Read buses
+   :header-rows: 1
+
+   * - Bus
+     - Reader
+     - Width
+     - Channel stages
+   * - lane read
+     - lane FIFO in the sequencer
+     - 160
+     - c, then d
+   * - neighbor luma sample (two)
+     - neighbor unit
+     - 10 each
+     - a, c and d, ORed at the reader
+   * - neighbor chroma word
+     - neighbor unit
+     - 160
+     - b (bits 0 to 127); a and c (bits 128 to 159), ORed at the reader
+   * - merge read, luma
+     - write-back
+     - 160
+     - c and d, ORed at the reader
+   * - merge read, chroma
+     - write-back
+     - 160
+     - b (bits 0 to 127), c (bits 128 to 159)
+   * - line-buffer copy
+     - write data of the line banks
+     - 160
+     - d, then c (bits 128 to 159) and b (bits 0 to 127)
+
+The copy bus replaces four 160-bit copies, one from each source bank to its
+line bank. Its select follows the copy item in stage 2, so it carries exactly
+the word that the line bank writes in that cycle. The neighbor unit picks
+its chroma sample from the chroma word.
+
+The stages are modules of their own (ccp_channel_mux for words,
+ccp_channel_pick for samples). Synthesis keeps them as modules and writes a
+flat netlist in which their cells carry the instance name, such as
+u_lane_mux_c. Before global placement, each channel becomes a placement
+region whose group holds the read register bits facing it and the stages
+named after it.
+
+Measured
+^^^^^^^^
+
+The table compares route-10, whose readers each had a mux over all banks,
+with run channel-mux, on the placed layout and the global routes.
+
+.. list-table:: Field crossings and routing, route-10 against channel-mux
+   :header-rows: 1
+
+   * - Figure
+     - route-10
+     - channel-mux
+   * - signal nets across the macro columns, global routes (west to east)
+     - 886, 1391, 1353, 1300, 1613, 1137, 858, 328
+     - 90, 482, 382, 368, 485, 399, 688, 385
+   * - overflow of the first global routes
+     - 87,581 tracks
+     - 59,798 tracks
+   * - tracks over the adjusted capacity after the last repair
+     - 67
+     - 3,557
+   * - M6 usage on the global routes
+     - 35.0%
+     - 25.2%
+   * - setup WNS on the global routes
+     - -26.2 ps
+     - -77.7 ps
+   * - east region density, placed
+     - 62.6%
+     - 79.3%
+
+The buses cut the nets across columns 0 to 5 by 65 to 90% and the overflow
+of the first global routes by a third. Column 6, which the lane, merge and
+copy buses all cross between channels c and d, loses 20%, and column 7
+gains 57 nets. The layout of channel-mux still misses the
+region rule, because the channel regions keep other cells out and the east
+region now holds 79.3% against 70%, and its worst path is the sequencer's
+region compare on the write-back head beats, which now crosses the die both
+ways in one cycle. Both are open.

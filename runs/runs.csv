@@ -22,3 +22,4 @@ route-9,gds,2.2,0.0,10.1,67,0,32593,route-9.rst
 ci-dry-2,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
 route-10,gds,2.2,0.0,10.1,67,0,32593,route-10.rst
 ci-dry-3,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
+channel-mux,global route,-77.7,-11902.4,-4.6,3557,,31830,channel-mux.rst

@@ -70,7 +70,7 @@ emptied and the east region filled. Before, 59 to 67% of each channel's rows
 held cells. With the channel regions in place the placer appears to keep
 cells outside a group out of its boxes, so the channels hold little beyond
 their groups and the east region rose from 62.6 to 79.3%, over the 70% that
-the floorplan check allows. The trials below point the same way. Second, the sequencer moved east with the lane
+the floorplan check allows. The trials below confirm this. Second, the sequencer moved east with the lane
 FIFO (1,131 of its cells in the east region, 275 before). Its region compare
 on the write-back head beats now makes a round trip from the write-back near
 the west strip to the east region and back in one cycle, and that is the
@@ -80,19 +80,33 @@ worst path on the global routes::
   Endpoint: u_writeback.chroma_head_col[3]$_DFF_P_
                               -77.65   slack (VIOLATED)
 
-Two trial placements followed, with the same netlist. With the channel
-regions made SUGGESTED in place of INCLUSIVE, the flow's placed timing
-report read WNS 0.0 ps and TNS 0.0 ps; without channel regions, the last
-repair of placement ended at +28.5 ps with no failing end. Their layouts
-were replaced in the build folder by the stage cache before their densities
-and crossings were measured, so these two figures are all that is known of
-them, and the committed flow keeps INCLUSIVE regions.
+Two trial placements followed, with the same netlist, each measured on a
+copy of its placed database. With the channel regions made SUGGESTED in
+place of INCLUSIVE, the placement came out the same (same densities,
+crossings and repair result). Without channel regions it passes the
+floorplan check, and the repair of placement ends at +28.5 ps with no
+failing end, but more nets cross the field:
 
-The post-route repair then met 1,613 failing ends in the dense east region
-and left 3,557 tracks of overflow. The next steps are a measured placement
-with SUGGESTED channel regions, and a register on the hold decision or its
-compare moved next to the write-back, which needs the same ordering rules as
-now.
+=============================================== ================== ==================
+Placed figure                                   channel regions    no channel regions
+=============================================== ================== ==================
+nets across columns 0 to 7                      69, 546, 389,      884, 802, 740,
+                                                410, 499, 619,     537, 867, 1079,
+                                                927, 355           837, 401
+east region density                             79.3%              59.2%
+channel densities                               10.4 to 28.0%      56.2 to 65.0%
+repair of placement, WNS / failing ends         -47.1 ps / 163     +28.5 ps / 0
+=============================================== ================== ==================
+
+So a region of either type keeps the cells outside its group out of its
+boxes, and the placer then crowds them into the east region.
+
+In the run itself, the post-route repair met 1,613 failing ends in the dense east region
+and left 3,557 tracks of overflow. The next steps are a binding that leaves
+room for other cells in the channels (for example a region over only part of
+each channel's rows, or placing the groups and then releasing them), and a
+register on the hold decision or its compare moved next to the write-back,
+which needs the same ordering rules as now.
 
 Function on the final RTL: ``make function`` passes lock, design, bench (16
 of 16), coverage and mutants, with the survivors 98 and 99 of ci-dry-2;

@@ -81,11 +81,19 @@ After routing the flow's own report meets setup by 6.7 ps and hold by
 10.0 ps (route-10: 2.2 and 10.1 ps). The design area is 32,474 um2 and
 95,378 instances without taps and fill (route-9: 32,593 um2 and 95,656).
 
-Not run on this layout: the rest of sign-off (timing with extracted
-parasitics at every corner, IR drop, DRC, LVS and power), the project's
-clock, floorplan and scan checks, and the picture. Its timing, drop and
-clock figures are therefore not known, and the README's figures still come
-from route-9 and route-10.
+Sign-off's slack check on this layout (``signoff run signoff/ccp.toml
+--only slack -j 4 --out build/signoff/slack-1``, 17 minutes) met setup and
+hold in both modes at every corner. Its one failure is the pending row for
+slack, under which nothing fails now. Paths through the SRAMs rest on their
+typical-only timing views and are estimates::
+
+  FAIL  slack        36 of 37 items passed, 993 s
+          fail pending/*: nothing fails under the pending row ccp:slack: remove the row
+  figures: period_ns=0.6896 setup_slack_ns=0.003197 hold_slack_ns=0.009786
+
+Not run on this layout: the rest of sign-off (IR drop, DRC, LVS, power,
+electrical and clocks among them), the project's clock, floorplan and scan
+checks, and the picture. Those figures are therefore not known for it.
 
 A start accepted after CTU_END k still waits for the copy of CTU k, even when
 it reads none of the words that the copy writes. A decoder that sends the

@@ -22,4 +22,4 @@ route-9,gds,2.2,0.0,10.1,67,0,32593,route-9.rst
 ci-dry-2,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
 route-10,gds,2.2,0.0,10.1,67,0,32593,route-10.rst
 ci-dry-3,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
-throughput-1,final,3.2,0.0,9.8,,0,32474,throughput-1.rst
+throughput-1,final,6.7,0.0,10.0,,0,32474,throughput-1.rst

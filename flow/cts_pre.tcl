@@ -19,13 +19,14 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gate copies near their registers
-# A gate at the root of a large subtree sees the clock that much before its
-# registers, and its enable loses that time. Gates whose enable has less slack
-# at placement than such a subtree takes get a copy for each compact group of
-# registers, so that every copy drives its registers directly. Copies are
+# Every gate whose registers do not fit one compact group gets a copy for
+# each such group, placed at its centre, so that every copy drives its
+# registers directly as a leaf buffer would. Left whole, a gate of 160 to 320
+# registers sat up to 80 um from them behind a subtree of its own, which the
+# tree builder balanced only coarsely against the rest: on route-10 those
+# subtrees arrived up to 50 ps after the median register at SS. Copies are
 # ICGx4, which drives such a group within the clock slew limit; the DC
 # versions need 40 ps more setup at the enable.
-set enable_slack 150.0
 set group_size 16
 set group_span 24.0
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -51,13 +52,11 @@ proc ccp::place_at_center {inst group dbu} {
   $inst setPlacementStatus PLACED
 }
 
-estimate_parasitics -placement
 set gates 0
 set copies 0
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
   if {![string match ICG* [$master getName]]} continue
-  if {[get_property [get_pins [$gate getName]/ENA] slack_max] >= $enable_slack} continue
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach pin [$output getITerms] {

@@ -18,6 +18,11 @@ FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS="-max_skew 35"
 CLOCK_TRUNK_HOOK := tools/clock_trunks.tcl
 FLOW_TOOL_VARIABLES += CLOCK_TRUNK_TCL=$(abspath $(CLOCK_TRUNK_HOOK))
 
+# laypnr's estimates from the extraction rules, for the tree and the global
+# routes (flow/cts_pre.tcl, flow/route_pre.tcl)
+WIRE_ESTIMATE_HOOK := tools/wire_estimates.tcl
+FLOW_TOOL_VARIABLES += WIRE_ESTIMATE_TCL=$(abspath $(WIRE_ESTIMATE_HOOK))
+
 # pictures: laypnr draws none, so the open OpenROAD reads the DEF
 IMAGE_TOOL := openroad
 IMAGE_RUN   = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -exit

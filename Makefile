@@ -94,7 +94,7 @@ early: $(WORK)/3_place.def
 # clock tree
 $(KEYS)/cts: $(VARS) $(RESULTS)/3_place.odb FORCE
 	@$(KEY) cts $@ $(VARS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	  flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl $(LAYOUT_SDC)
+	  flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl $(LAYOUT_SDC) $(WIRE_ESTIMATE_HOOK)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts
 	$(FLOW) do-cts
@@ -102,7 +102,7 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts
 # global and detailed routing
 $(KEYS)/route: $(VARS) $(RESULTS)/4_cts.odb FORCE
 	@$(KEY) route $@ $(VARS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route_layers.tcl \
-	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl $(CLOCK_TRUNK_HOOK)
+	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl $(CLOCK_TRUNK_HOOK) $(WIRE_ESTIMATE_HOOK)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route
 	$(FLOW) do-route

@@ -1,6 +1,12 @@
-# Leaf clock wires are estimated on M3, which carries over a third of them
-# once routed; the trunks are priced on their own layers.
-set_wire_rc -clock -layer M3
+# Wire estimates
+# The tool layer's hook makes the estimates forecast extraction. Without it,
+# leaf clock wires are estimated on M3, which carries over a third of them
+# once routed.
+if {[info exists ::env(WIRE_ESTIMATE_TCL)]} {
+  source $::env(WIRE_ESTIMATE_TCL)
+} else {
+  set_wire_rc -clock -layer M3
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,9 +9,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -global_routing
 
-# On the global routes a macro reads about 3 ps nearer its registers than
-# after extraction, so the lead is taken that much larger.
-set lead 38.0
+# The global routes are timed with estimates that forecast extraction, so the
+# lead is the one wanted after extraction (clock-1: within 6 ps of it).
+set lead 35.0
 set macro_registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

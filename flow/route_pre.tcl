@@ -4,3 +4,8 @@
 if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
   source $::env(CLOCK_TRUNK_TCL)
 }
+
+# Estimates that forecast extraction, as for the tree
+if {[info exists ::env(WIRE_ESTIMATE_TCL)]} {
+  source $::env(WIRE_ESTIMATE_TCL)
+}

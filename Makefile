@@ -130,10 +130,12 @@ $(WORK)/6_final.png: $(WORK)/6_final.def flow/layout_image.tcl
 # a missing file.
 FINAL_DEF := $(WORK)/6_final.def
 
-# clock insertion, skew and SRAM clock offsets at SS on the extracted layout
+# clock insertion, skew and SRAM clock offsets at SS on the extracted layout;
+# CLOCK_CORNER=fast reports the same figures at FF
+CLOCK_CORNER ?= slow
 clock-report: $(VARS)
-	. $(VARS) && DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef \
-	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | grep 'PASS\|FAIL\|Error' | tee $(REPORTS)/clock_report.txt; \
+	. $(VARS) && DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef CLOCK_CORNER=$(CLOCK_CORNER) \
+	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | grep '^PASS\|^FAIL\|^INFO \|Error' | tee $(REPORTS)/clock_report_$(CLOCK_CORNER).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # trunk layer rule and the table of clock wire length by layer

@@ -1,6 +1,8 @@
 # Insertion delay and skew of clk at SS on the extracted layout, late derate
 # included, and the offset of each SRAM clock pin from its registers. Run from
 # the project's root with DEF_FILE and SPEF_FILE set; it exits 1 on a miss.
+# With CLOCK_CORNER=fast it reads the fast libraries and only reports, since
+# the limits hold at SS.
 
 set insertion_limit 380.0
 set skew_limit 60.0
@@ -9,7 +11,12 @@ set lead_range {30.0 40.0}
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+}
+set judged [expr {$corner eq "slow"}]
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(DEF_FILE)
@@ -43,7 +50,11 @@ set skew [expr {$insertion - $earliest}]
 
 set failures 0
 proc verdict {ok text} {
-  global failures
+  global failures judged
+  if {!$judged} {
+    puts "INFO $text"
+    return
+  }
   if {!$ok} {
     incr failures
   }
@@ -54,9 +65,49 @@ verdict [expr {$insertion <= $insertion_limit}] \
 verdict [expr {$skew <= $skew_limit}] \
   [format "skew %.1f ps, from %.1f to %.1f ps (limit %.0f)" $skew $earliest $insertion $skew_limit]
 
+# Arrivals by branch: registers behind a clock gate, the others, macros
+set block [ord::get_db_block]
+set gated {}
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $nets]} {
+  set nets [lassign $nets item]
+  lassign $item net behind_gate
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] $behind_gate]
+    } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend nets [list [[$inst findITerm GCLK] getNet] 1]
+    } elseif {$behind_gate} {
+      dict set gated [string map {\\ {}} [$inst getName]] 1
+    }
+  }
+}
+set branches {gated {} free {} macros {}}
+foreach pin $sinks arrival $arrivals {
+  set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  if {[[[$block findInst $name] getMaster] isBlock]} {
+    dict lappend branches macros $arrival
+  } elseif {[dict exists $gated $name]} {
+    dict lappend branches gated $arrival
+  } else {
+    dict lappend branches free $arrival
+  }
+}
+dict for {branch times} $branches {
+  if {![llength $times]} continue
+  puts [format "INFO %s: %d sinks, %.1f to %.1f ps, mean %.1f ps" $branch [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
+set registers [concat [dict get $branches gated] [dict get $branches free]]
+puts [format "INFO registers alone: %.1f to %.1f ps, spread %.1f ps" \
+  [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+  [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+
 # Each macro's registers drive its inputs or take its outputs.
 lassign $lead_range least most
-set block [ord::get_db_block]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
   set cell [get_cells [$inst getName]]
@@ -84,6 +135,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       [$inst getName] $pin_time [dict size $registers] $register_time $offset $least $most]
 }
 
+if {!$judged} {
+  puts "INFO clock_report: figures at the $corner corner, not held to the limits"
+  exit 0
+}
 if {$failures} {
   puts "FAIL clock_report: $failures of the figures above miss"
   exit 1

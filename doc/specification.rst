@@ -563,3 +563,54 @@ up to three cycles before its read-modify-write, so that half-word beats that
 come every second cycle still merge. Bank priority is lane read,
 then neighbor read, then write-back, so write-back is slowed only in the
 cycles in which its bank is read.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the north edge and is distributed by one tree of LVT
+buffers (BUFx4 to BUFx12f), built at SS. Above the last buffer level the tree
+is routed on M6 and M7 only; the leaf nets use any signal layer. The limits
+below hold over every ``clk`` sink, registers and SRAM clock pins alike.
+Insertion and skew are taken at SS with the late derate, and the clock
+transition at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - insertion delay
+     - 380 ps
+   * - skew
+     - 60 ps
+   * - clock transition
+     - 60 ps
+
+``make clock-report`` measures insertion and skew on the extracted layout and
+gives the same figures at FF with ``CLOCK_CORNER=fast``.
+
+Every register is driven by a leaf buffer of the tree or by a clock gate
+directly. A clock gate whose registers do not fit one group of
+16 within 24 um is copied before the tree is built, once for each such group,
+and each copy is placed at the centre of its group. Its registers are then
+driven as a leaf buffer would drive them, and no gate carries a subtree of its
+own, which the tree builder would balance only coarsely against the rest.
+The copies share the gate's enable and test enable.
+
+The SRAM clock pins are taken off the net before the tree is built. Each is
+then hung on the register tree through two BUFx12f, one beside the pin and one
+at a tap of the tree, and the tap is chosen so that the pin sees the clock 30
+to 40 ps before the mean of the registers that drive the macro's inputs or
+take its outputs. That lead gives the macro's inputs hold time without
+buffers. The taps are chosen again on the global routes.
+
+The tree and the repairs up to global routing are timed with wire estimates
+that forecast extraction, so the tree is balanced on the delays that the
+routed layout will have. On estimates from per-layer values alone, the
+registers east of x = 160 um came out 18 ps earlier once routed than when the
+tree was balanced, and those in the west 1 ps.
+
+The skew limit covers the SRAM lead, so the registers alone may spread by no
+more than 60 ps less the lead, which is 20 to 30 ps. The layout does not meet
+that yet: on run clock-1c the registers spread over 53.3 ps at SS, as the run
+record clock-1 shows.

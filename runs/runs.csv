@@ -22,3 +22,6 @@ route-9,gds,2.2,0.0,10.1,67,0,32593,route-9.rst
 ci-dry-2,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
 route-10,gds,2.2,0.0,10.1,67,0,32593,route-10.rst
 ci-dry-3,final,2.2,0.0,10.1,67,0,32593,ci-dry-2.rst
+clock-1a,final,10.1,0.0,10.0,59,0,32377,clock-1.rst
+clock-1b,final,10.3,0.0,11.2,337,0,32218,clock-1.rst
+clock-1c,final,12.1,0.0,11.4,316,0,32190,clock-1.rst

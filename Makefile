@@ -94,7 +94,7 @@ early: $(WORK)/3_place.def
 # clock tree
 $(KEYS)/cts: $(VARS) $(RESULTS)/3_place.odb FORCE
 	@$(KEY) cts $@ $(VARS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	  flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/sram_clock.tcl $(LAYOUT_SDC)
+	  flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/sram_clock.tcl $(LAYOUT_SDC) $(WIRE_ESTIMATE_HOOK)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts
 	$(FLOW) do-cts
@@ -102,7 +102,7 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts
 # global and detailed routing
 $(KEYS)/route: $(VARS) $(RESULTS)/4_cts.odb FORCE
 	@$(KEY) route $@ $(VARS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route_layers.tcl \
-	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl $(CLOCK_TRUNK_HOOK)
+	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl $(CLOCK_TRUNK_HOOK) $(WIRE_ESTIMATE_HOOK)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route
 	$(FLOW) do-route
@@ -198,10 +198,12 @@ model-check: $(foreach view,$(MODEL_VIEWS),$(VIEWS)/ccp_$(view).timing.csv)
 # a missing file.
 FINAL_DEF := $(WORK)/6_final.def
 
-# clock insertion, skew and SRAM clock offsets at SS on the extracted layout
+# clock insertion, skew and SRAM clock offsets at SS on the extracted layout;
+# CLOCK_CORNER=fast reports the same figures at FF
+CLOCK_CORNER ?= slow
 clock-report: $(VARS)
-	. $(VARS) && DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef \
-	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | grep 'PASS\|FAIL\|Error' | tee $(REPORTS)/clock_report.txt; \
+	. $(VARS) && DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef CLOCK_CORNER=$(CLOCK_CORNER) \
+	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | grep '^PASS\|^FAIL\|^INFO \|Error' | tee $(REPORTS)/clock_report_$(CLOCK_CORNER).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # trunk layer rule and the table of clock wire length by layer

@@ -26,3 +26,6 @@ pdn-1,gds,9.9,0.0,10.1,182,0,32542,pdn-1.rst
 pdn-2,gds,6.7,0.0,10.1,677,0,32584,pdn-1.rst
 throughput-1,final,6.7,0.0,10.0,,0,32474,throughput-1.rst
 channel-mux,global route,-77.7,-11902.4,-4.6,3557,,31830,channel-mux.rst
+clock-1a,final,10.1,0.0,10.0,59,0,32377,clock-1.rst
+clock-1b,final,10.3,0.0,11.2,337,0,32218,clock-1.rst
+clock-1c,final,12.1,0.0,11.4,316,0,32190,clock-1.rst

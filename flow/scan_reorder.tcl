@@ -109,6 +109,15 @@ proc ccp::driver_of {net} {
   return ""
 }
 
+proc ccp::has_cell_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ccp::has_loads {net} {
   if {[llength [$net getBTerms]]} {
     return 1
@@ -144,8 +153,10 @@ for {set index 0} {$index < 17} {incr index} {
         }
       }
     } else {
+      # A repair buffer that also drives logic is no port buffer: the chain
+      # end would take over its input, and its other loads with it.
       set driver [ccp::driver_of $net]
-      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] && ![ccp::has_cell_loads $net]} {
         set buffer [$driver getInst]
       }
     }

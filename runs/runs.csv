@@ -29,3 +29,7 @@ channel-mux,global route,-77.7,-11902.4,-4.6,3557,,31830,channel-mux.rst
 clock-1a,final,10.1,0.0,10.0,59,0,32377,clock-1.rst
 clock-1b,final,10.3,0.0,11.2,337,0,32218,clock-1.rst
 clock-1c,final,12.1,0.0,11.4,316,0,32190,clock-1.rst
+route-11a,final,5.8,0.0,11.7,214,0,31984,route-11.rst
+route-11b,final,14.6,0.0,10.1,76,0,31786,route-11.rst
+route-11,gds,22.9,0.0,10.0,13,0,31354,route-11.rst
+route-12,gds,30.0,0.0,10.7,16,0,31426,route-11.rst

@@ -844,49 +844,54 @@ its chroma sample from the chroma word.
 The stages are modules of their own (ccp_channel_mux for words,
 ccp_channel_pick for samples). Synthesis keeps them as modules and writes a
 flat netlist in which their cells carry the instance name, such as
-u_lane_mux_c. Before global placement, each channel becomes a placement
-region whose group holds the read register bits facing it and the stages
-named after it.
+u_lane_mux_c. The placer puts them in the channels unaided, because their
+only neighbors are the read registers at the macro pins and the next stage.
+Regions that bound them to the channels kept every other cell out of the
+channels as well (run channel-mux), so the flow binds no region there.
 
 Measured
 ^^^^^^^^
 
-The table compares route-10, whose readers each had a mux over all banks,
-with run channel-mux, on the placed layout and the global routes.
+Signal nets across the macro columns on the global routes, west to east,
+with a mux for each reader (route-11b) and with the channel stages
+(route-11):
 
-.. list-table:: Field crossings and routing, route-10 against channel-mux
+.. list-table::
    :header-rows: 1
 
-   * - Figure
-     - route-10
-     - channel-mux
-   * - signal nets across the macro columns, global routes (west to east)
-     - 886, 1391, 1353, 1300, 1613, 1137, 858, 328
-     - 90, 482, 382, 368, 485, 399, 688, 385
-   * - overflow of the first global routes
-     - 87,581 tracks
-     - 59,798 tracks
-   * - tracks over the adjusted capacity after the last repair
-     - 67
-     - 3,557
-   * - M6 usage on the global routes
-     - 35.0%
-     - 25.2%
-   * - setup WNS on the global routes
-     - -26.2 ps
-     - -77.7 ps
-   * - east region density, placed
-     - 62.6%
-     - 79.3%
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - route-11b
+     - 843
+     - 1481
+     - 1299
+     - 1091
+     - 1362
+     - 1071
+     - 789
+     - 370
+   * - route-11
+     - 875
+     - 761
+     - 703
+     - 519
+     - 800
+     - 800
+     - 804
+     - 518
 
-The buses cut the nets across columns 0 to 5 by 65 to 90% and the overflow
-of the first global routes by a third. Column 6, which the lane, merge and
-copy buses all cross between channels c and d, loses 20%, and column 7
-gains 57 nets. The layout of channel-mux still misses the
-region rule, because the channel regions keep other cells out and the east
-region now holds 79.3% against 70%, and its worst path is the sequencer's
-region compare on the write-back head beats, which now crosses the die both
-ways in one cycle. Both are open.
+The buses cut the nets across columns 1 to 5 by a third to a half. Columns
+6 and 7, which the lane, merge and copy buses cross between channels c and
+d, carry as many as before or more. On route-12 the global routes end 16
+tracks over the adjusted capacity (76 on route-11b), and every region stays
+at or under 70% after routing.
 
 Clock tree
 ~~~~~~~~~~

@@ -289,13 +289,15 @@ function:
 
 # continuous integration: function, the flow at full size through detailed
 # routing, the early sign-off on the placed layout and the project's checks.
-# The scan and equivalence checks take the placed netlist, because the
-# equivalence proof of a routed one was still open after 40 minutes.
+# The scan shift runs on the final netlist, whose chains the tree stage
+# stitched anew. The equivalence check takes the placed netlist, because the
+# proof of a routed one was still open after 40 minutes.
 ci: function
 	$(MAKE) final
 	$(MAKE) check-floorplan early route-check check-derates check-vt-share
 	$(MAKE) reset-sim
-	$(MAKE) scan-sim equiv CHECK_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) scan-sim CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) equiv CHECK_ODB=$(RESULTS)/3_place.odb
 
 .PHONY: route-check function ci coverage signoff
 

@@ -5,9 +5,9 @@ The chroma predictor ``ccp`` goes into the decoder as a hard macro, one flat
 block of 233.766 x 195.480 um with 20 SRAM macros inside, clocked by ``clk``
 (1.45 GHz) and ``reg_clk`` (100 MHz), with its supply pins on M9. These notes
 tell the top-level owner what the block delivers and what it expects around
-it. Every figure here comes from run route-10, the last routed layout. That
-layout is not signed off, and the open items at the end say what still
-misses.
+it. The figures come from run route-12, the last routed layout, unless a
+figure names another run. That layout is not signed off, and the open items
+at the end say what still misses.
 
 The function and the ports are specified in the *Meissa-CCP specification*
 and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
@@ -70,7 +70,7 @@ lower left corner. Signal pins are 24 nm wide on M4 to M7 at the die edge.
 Buses alternate between two layers bit by bit (``rec_luma_data[0]`` on M4,
 ``[1]`` on M6 and so on), so that neighboring pins keep their spacing.
 
-.. list-table:: Pins by edge (positions along the edge from the origin, um)
+.. list-table:: Pins by edge (positions along the edge from the origin, um), route-12
    :header-rows: 1
    :widths: 10 42 20 28
 
@@ -107,10 +107,14 @@ Buses alternate between two layers bit by bit (``rec_luma_data[0]`` on M4,
      - 5.4 to 228.3
      - M5, M7
 
+The pin table is read from the abstract of route-12. It is the same as on
+route-10, because the signal pins did not move.
+
 VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide from
-y = 2.1 to 193.4 um, 5.4 um apart for each net and alternating between the
-nets (42 shapes of each), and VDD has one more strap of 0.4 um at the west
-edge, in two pieces. The abstract blocks M1 to M8 over the whole block, since
+y = 2.151 to 193.329 um, 42 of each net, 5.4 um apart for each net and
+alternating between the nets (VSS from x = 4.06 um, VDD from x = 6.76 um).
+Route-10 had one more VDD strap of 0.4 um at the west edge, which the grid of
+route-12 no longer has. The abstract blocks M1 to M8 over the whole block, since
 the block's own signals and grid use them all, and leaves M9 open between the
 supply pins. The top must therefore route no signal across the block, and it
 feeds the supply pins from the bumps above them or with its own M9 straps on
@@ -138,10 +142,13 @@ already contain the block's derates, so the top must not derate the model's
 checks (no ``set_timing_derate -cell_check`` on ``ccp``). Clock-to-output and
 the insertion delays are underated, and the top's own cell derates apply to
 them as to any cell. With the derates this block closed with, that gives
-the flat block's figures within about 2 ps, on the safe side, because the
+the flat block's figures within a few ps, on the safe side, because the
 top's cell derate then also covers the wires inside an arc. For example, the
-SS model gives ``pred_data[3]`` a rising clock-to-output of 410.9 ps at
-4 fF, which the top derates to 452.0 ps, and the flat block has 450.0 ps.
+SS model of route-12 gives ``pred_data[3]`` a rising clock-to-output of
+382.7 ps at 4 fF (plus the pin's own 0.29 fF), which the top derates to
+421.0 ps. The flat block, timed by the router's timer on the final database
+and SPEF of route-12 with the same constraints, has 418.7 ps, and 382.3 ps
+without derates.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and enter through two-flop
 synchronizers. In the block they are bounded by ``set_max_delay
@@ -220,12 +227,14 @@ Clock insertion
 
 The top balances its tree to the block's insertion delay, so that a top
 register that talks to a ``ccp`` port is clocked about when the block's port
-registers are. The table gives the models' figures at the clock pin with a
-0 ps transition, before the top's derates, and the mean arrival at the
-registers with the block's derates (late and early averaged), which the
-model check's timing run measured (model-check-1).
+registers are. The table gives the models' figures for a rising clock at the
+clock pin with a 0 ps transition, before the top's derates, and the mean
+arrival at the registers with the block's derates (late and early averaged),
+which the model check's timing session printed (model-check-2). That mean is
+the reference of the port budgets. The shift models have the same insertion
+figures as the functional ones.
 
-.. list-table:: Insertion delay from the clock pin (ps), run route-10
+.. list-table:: Insertion delay from the clock pin (ps), models of route-12
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -237,26 +246,36 @@ model check's timing run measured (model-check-1).
      - reg_clk max
      - reg_clk mean, derated
    * - SS
-     - 227.3
-     - 307.5
-     - 263.7
-     - 73.0
-     - 79.9
-     - 78.7
+     - 193.2
+     - 275.1
+     - 238.1
+     - 63.9
+     - 72.8
+     - 69.2
    * - TT
-     - 170.4
-     - 232.5
-     - 196.9
-     - 54.7
-     - 59.5
-     - 58.7
+     - 147.4
+     - 206.6
+     - 179.4
+     - 46.4
+     - 54.1
+     - 50.6
    * - FF
-     - 138.6
-     - 190.4
-     - 159.5
-     - 44.3
-     - 48.1
-     - 47.3
+     - 121.9
+     - 171.8
+     - 147.1
+     - 36.5
+     - 43.9
+     - 40.1
+
+``make clock-report`` gives the ``clk`` figures of the flat block over all
+18,326 sinks (registers and SRAM clock pins), with the late derate and with
+the functional constraints' BUFx2 driving the clock pin, so they lie above
+the models' figures. On route-12 the clock arrives at SS between 236.2 and
+318.4 ps (skew 82.2 ps), and at FF between 144.7 and 194.2 ps (skew 49.5 ps,
+reported only, since the limits hold at SS). The earliest sinks at both
+corners are SRAM clock pins, and the registers alone spread over 51.0 ps at
+SS and 35.6 ps at FF. The SRAM clock pins lead their registers by 28.2 to
+46.8 ps at SS and by 11.5 to 29.8 ps at FF.
 
 
 Resets
@@ -280,31 +299,35 @@ requester on ``reg_clk``.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. There are 17 chains, stitched by
-placement, with chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``. Chain n
-runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flop (SDFH) has only an
-inverted output, so the chain inverts at every flop, and hold repair has put
-a few inverters into the chains as well. ``ccp_scan_chains.txt`` lists the
-flops of every chain from ``scan_in`` to ``scan_out``, each with its
-polarity (1 where the flop holds the complement of the bit that entered at
-``scan_in``), and the polarity at ``scan_out``.
+Every flip-flop is a scan flip-flop. There are 17 chains, with chains 0 to
+15 on ``clk`` and chain 16 on ``reg_clk``. They are stitched in the order of
+the clock tree once it is built, so that neighbors on a chain mostly share a
+leaf buffer. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan
+flop (SDFH) has only an inverted output, so the chain inverts at every flop.
+``ccp_scan_chains.txt`` lists the flops of every chain from ``scan_in`` to
+``scan_out``, each with its polarity (1 where the flop holds the complement
+of the bit that entered at ``scan_in``), and the polarity at ``scan_out``,
+which is 1 on chains 10 and 13 and 0 on the others.
 
-.. list-table:: Chains, run route-10
+.. list-table:: Chains, run route-12
    :header-rows: 1
    :widths: 30 20 50
 
    * - Chains
      - Clock
      - Length (flops)
-   * - 0 to 6, 8 to 14
+   * - 0 to 9, 11, 12, 14, 15
      - clk
      - 1,144
-   * - 7, 15
+   * - 10, 13
      - clk
      - 1,145
    * - 16
      - reg_clk
      - 98
+
+The 16 ``clk`` chains hold 18,306 flops, of which 66 are the spare flops
+(between none and nine on a chain). Chain 16 holds no spare flop.
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` high. In the shift
 mode ``scan_en`` is timed against ``clk`` with half of its period outside the
@@ -316,17 +339,24 @@ test enable is ``scan_en``, so all registers shift.
 Power
 -----
 
-Sign-off's power check on route-10 gave 158.3 mW for the testbench's workload
-at TT and 1.45 GHz, of which 123.2 mW are the SRAM macros, 9.3 mW the clock
-and 2.9 mW leakage. The drop analysis takes the specification's macro powers
-instead, 3.0 mW for each 256x128 and 1.2 mW for each 256x32 macro (42 mW for
-the 20).
+Route-12 has no power or drop figure of its own yet. The whole sign-off run
+whole-3 judges it, and it had not written its power report when these notes
+were written. The figures below are those of run pdn-1, which
+laid the route-10 netlist out on the grid that route-12 also carries, so
+they describe the grid but not route-12's placement. They rest on typical,
+abstract SRAM models and are estimates.
+
+Sign-off's power check on pdn-1 gave 158.3 mW for the testbench's workload at
+TT and 1.45 GHz, of which the twenty SRAM macros draw about 123 mW. The
+drop analysis adds the specification's macro powers, 3.0 mW for each 256x128
+and 1.2 mW for each 256x32 macro, to each macro's Liberty power.
 
 The SoC feeds the block from flip-chip bumps 50 um apart per rail, each over a
 16 um pad on the M9 straps. The VDD grid is centered on the die and the VSS
 grid is offset by half a pitch in both directions. ``scripts/power_sources.tcl``
 places them from the final DEF, and ``signoff/ccp.power.toml`` holds the
-result.
+result. The sites written from the final DEF of route-12 are the same as
+the committed ones.
 
 .. list-table:: Bump sites (pad centers, um from the block's origin)
    :header-rows: 1
@@ -342,10 +372,12 @@ result.
      - 41.9, 91.9, 141.9, 191.9
      - 22.7, 72.7, 122.7, 172.7
 
-The static drop on route-10 is 50.7% on VDD and 32.3% on VSS, worst at the
-supply pins of the 256x32 SRAMs, against the specification's 3% per rail.
-This is open (see below). Because the top's own drop adds to the block's,
-the top owner and the block must share the 3% between the two levels.
+The static drop on pdn-1 is 2.34% (16.4 mV) on VDD and 1.73% (12.1 mV) on
+VSS, worst at the supply pins of 256x32 SRAMs, against the specification's
+3% per rail. Because the top's own drop adds to the block's, the top owner
+and the block must share the 3% between the two levels. With 2.34% used
+inside the block on pdn-1, the top would have 0.66% (4.6 mV at TT) for VDD
+up to the bumps.
 
 
 Derates
@@ -362,11 +394,58 @@ Spare cells
 -----------
 
 Spare cells let a metal-only ECO change the logic without moving a cell. They
-stand among the logic with their inputs tied and are kept from optimization.
-An ECO takes the tie off each spare that it needs, connects the spare to the
+stand among the logic with their inputs tied low and their outputs open. An
+ECO takes the tie off each spare that it needs, connects the spare to the
 changed nets, routes only those nets and leaves the base layers as they are.
-Route-10 carries no spare cells, so their count, kinds and positions will be
-given here with the first layout that has them.
+The groups are described in the *Meissa-CCP specification*, section Spare
+cells.
+
+The final database of route-12 holds 792 instances named ``spare_*`` in 66
+groups of 12 (``spare_G_N`` is cell N of group G). The groups stand about
+20 um apart in the east region, the channels between the macro columns and
+the spine, between x = 12.8 and 231.3 um and y = 11.9 and 190.6 um, and the
+final DEF gives every position.
+
+.. list-table:: Spare cells in the final database, route-12
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Per group
+   * - TIELOx1
+     - 66
+     - 1
+   * - INVx2
+     - 132
+     - 2
+   * - BUFx4
+     - 66
+     - 1
+   * - NAND2x1
+     - 132
+     - 2
+   * - NOR2x1
+     - 132
+     - 2
+   * - AOI22x1
+     - 66
+     - 1
+   * - OAI22x1
+     - 66
+     - 1
+   * - XOR2x1
+     - 66
+     - 1
+   * - SDFHx1, SDFHx2, SDFHx4
+     - 47, 16, 3
+     - 1
+
+The gates and tie cells (726) are marked dont_touch. The spare flops are
+not, because the tree builder stops on a dont_touch sink, so they sit on the
+``clk`` tree and on the scan chains like any other flop. Repair upsized 19 of
+them, although the specification's group lists an SDFHx1, so an ECO that
+takes over a spare flop should read its cell from the database.
 
 
 Model check
@@ -385,14 +464,13 @@ and ``scan_en`` into the ``reg_clk`` domain in the shift mode, which the
 block bounds by ``set_max_delay`` rather than a register check, are printed
 and marked as not compared.
 
-On route-10 (run model-check-1) every model fails the check, each time on
-the same few inputs, and every figure outside the tolerance errs on the safe
-side, which means that the model asks for more setup or hold than the open
-timer finds. All
-clock-to-output figures agree within 0.6 ps, and all other setup and hold
-figures within 1.8 ps.
+On route-12 (run model-check-2) every model fails the check, each time on
+two or three of the west-edge control inputs, and every figure outside the
+tolerance errs on the safe side, which means that the model asks for more
+setup or hold than the open timer finds. All clock-to-output figures agree
+within 0.61 ps, and all other setup and hold figures within 1.36 ps.
 
-.. list-table:: Model check, run model-check-1 on the views of route-10
+.. list-table:: Model check, run model-check-2 on the views of route-12
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -401,38 +479,39 @@ figures within 1.8 ps.
      - Largest miss (ps)
      - Groups outside, all on the safe side
    * - func SS
-     - 30 of 34
-     - 9.1
-     - ``pred_ready``, ``rec_chroma_valid``, ``rec_luma_col``,
-       ``rec_luma_valid``
+     - 32 of 34
+     - 7.9
+     - ``rec_chroma_valid`` (setup), ``rec_luma_valid`` (setup and hold)
    * - func TT
-     - 28 of 34
-     - 5.1
-     - the same, and ``rec_chroma_row``, ``rec_luma_row``
+     - 31 of 34
+     - 3.6
+     - the same, and ``rec_chroma_row`` (setup)
    * - func FF
-     - 29 of 34
-     - 3.8
-     - ``rec_chroma_row``, ``rec_chroma_valid``, ``rec_luma_col``,
-       ``rec_luma_row``, ``rec_luma_valid``
+     - 31 of 34
+     - 3.7
+     - as func TT
    * - shift SS
-     - 31 of 35
-     - 9.1
+     - 33 of 35
+     - 7.9
      - as func SS
    * - shift FF
-     - 30 of 35
-     - 3.8
-     - as func FF
+     - 32 of 35
+     - 3.7
+     - as func TT
 
-The misses come from the timer that writes the models, not from the model
-format. On the same layout that timer gives ``rec_chroma_valid`` exactly the
-model's setup (-4.40 ps at SS), while the open timer gives -8.55 ps. A top
-that is timed with these models therefore sees up to 9 ps less slack than the
-flat block on these inputs, and none more. The check stays failing until the
-two timers agree there.
+On route-10 (run model-check-1) the same check missed on four to six groups,
+by up to 9.1 ps at SS. There, the timer that writes the models gave
+``rec_chroma_valid`` exactly the model's setup, and the two timers read one
+AO32 arc on that path 4.0 ps apart. The route-12 paths were not traced
+again, so that cause is likely but not shown for them. A top that is timed
+with these models sees up to 7.9 ps less slack than the flat block on these
+inputs, and none more. The check stays failing until the two timers agree
+there.
 
-The check was seen to fail on a bad input. A copy of the SS model in which
-every setup entry of ``cmd_valid`` was raised by 5 ps failed at ``cmd_valid``
-by 5.0 ps, a group that passes with the model as written.
+The check was seen to fail on a bad input on both layouts. On route-12, a
+copy of the SS model with the 0 ps row of every ``cmd_valid`` setup table
+raised by 5 ps failed at ``cmd_valid`` by 4.95 and 4.96 ps, while the rows at
+40 ps, left as they were, stayed within 0.07 ps.
 
 
 What was not judged
@@ -451,13 +530,23 @@ What was not judged
   for them.
 * The abstract is not compared with the layout at this level. Sign-off's
   macro checks read it only where the block is instantiated, at the top.
+* Power and static drop were not measured on route-12 for these notes. The
+  figures above are those of pdn-1, on the same grid with another placement.
+* The paths behind the model check's misses on route-12 were not traced, so
+  the cause found on route-10 is assumed for them.
+* The clock report at FF is printed only. The insertion, skew and SRAM lead
+  limits are held at SS.
 
 
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` for route-10 (or route-9 where a
-figure was not measured again).
+These are the rows of ``signoff/pending`` for route-12, with the model
+check's figure from model-check-2. Setup and hold, the static IR drop and
+the throughput have no row. Their last measurements passed (sign-off's
+slack check on route-11 with setup +23.8 ps and hold +9.8 ps, the drop on
+pdn-1 and 512 cycles a pair on throughput-1), and the whole sign-off run
+whole-3 judges them on route-12.
 
 .. list-table::
    :header-rows: 1
@@ -465,29 +554,20 @@ figure was not measured again).
 
    * - Item
      - Figure and cause
-   * - static IR drop
-     - 50.7% on VDD and 32.3% on VSS at the supply pins of the 256x32 SRAMs
-       against 3% (route-10). The SRAM straps and the rail stacks are still
-       too thin.
-   * - setup at SS, functional mode
-     - -3.5 ps at one end, ``scan_in[0]`` to the SI pin of
-       ``u_writeback.chroma_write`` (route-10)
-   * - throughput
-     - 516 cycles a 32x32 pair against 512. The first pair of each CTU comes
-       13 to 20 cycles after the CTU_END before it.
    * - clock skew
-     - 76.7 ps over all ``clk`` sinks, SRAM clock pins included, against 60
-       ps (route-9)
+     - 82.2 ps over all ``clk`` sinks at SS, 236.2 to 318.4 ps, against
+       60 ps (route-12). The registers alone spread over 51.0 ps, so no SRAM
+       lead of 30 to 40 ps fits under 60 ps beside them. The best of three
+       attempts was 75.0 ps (clock-1c).
    * - SRAM clock offset
-     - 13 of 20 SRAM clock pins 30 to 40 ps ahead of their registers, the
-       others 19.4 to 28.8 ps (route-9)
+     - 11 of 20 SRAM clock pins 30 to 40 ps ahead of their registers, the
+       others 28.2 to 46.8 ps ahead (route-12)
    * - global route overflow
-     - 67 tracks over the adjusted capacity in and beside the spine (route-9)
+     - 16 tracks over the adjusted capacity after the last repair, every
+       edge with free tracks, and no router violation (route-12)
    * - model check
-     - every model misses on four to six input groups (``pred_ready`` and
-       the west-edge controls) by up to 9.1 ps at SS, all on the safe side
-       (model-check-1). The models' timer and the open timer differ on
-       some cell arcs.
-   * - region density
-     - five channels between macro columns at 74.8 to 82.4% after routing
-       against 70% (route-9)
+     - every timing model misses on two or three west-edge control inputs
+       (``rec_chroma_valid``, ``rec_luma_valid``, ``rec_chroma_row``) by up
+       to 7.9 ps at SS, all on the safe side (model-check-2). On route-10
+       the models' timer read some cell arcs up to 4 ps slower than the
+       open timer.

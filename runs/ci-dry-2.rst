@@ -23,3 +23,21 @@ ci-dry-3
 
 The same run on a fresh clone of commit d5dbb37, which adds the M8 straps
 (route-10), passed in 28.6 minutes with the same results.
+
+ci-dry-4 and ci-dry-5
+---------------------
+
+ci-dry-4, on a fresh clone of commit 331b801 (route-12), failed in the scan
+shift check. The CI target ran it on the placed netlist, whose chains are
+those of the first stitch, while the check held them to the lengths that the
+tree stage's reorder reports::
+
+  error: chain 7: 1145 flops in the netlist, 1144 stitched
+  scan chains: 18404 of 18404 scan flops on 17 chains, 4 errors
+
+The CI target now runs the scan shift on the final netlist and keeps the
+placed netlist for the equivalence proof (commit 1cc83d5). ci-dry-5, on a
+fresh clone of that commit, passed in 21.5 minutes beside the whole sign-off
+run whole-3. Its flow gave the layout of route-12 exactly (setup +30.0 ps and
+hold +10.7 ps in the flow's report, SLVT 28.4%), and the scan shift passed on
+all 17 chains of the final netlist.

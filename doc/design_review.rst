@@ -96,8 +96,8 @@ not built yet, the row says so.
      - 256x32 macros stacked two high, pin edges paired across four shared
        channels, the region table with measured areas, each region at or
        under 70%.
-     - ``make check-floorplan``: met on the placed layout; on the routed
-       layout of route-9 five channels stand at 75 to 82% after repair
+     - ``make check-floorplan``: met on the placed and the routed layout of
+       route-12 (68.5% at most, in a channel)
    * - B2
      - serious
      - The 564 ps stage budget left out skew and clock derate.
@@ -108,23 +108,24 @@ not built yet, the row says so.
      - Hold at 1,800 SRAM inputs costs thousands of buffers if the SRAM clock
        pins are balanced or late.
      - SRAM clock pins 30 to 40 ps ahead of their registers.
-     - ``make clock-report``; open, 13 of 20 pins in the window, the others
-       19 to 29 ps ahead (run route-9)
+     - ``make clock-report``; open, 11 of 20 pins in the window, the others
+       28.2 to 46.8 ps ahead (run route-12)
    * - B4
      - moderate
      - Over the macros only M6 runs east-west, and 800 read bits a tier
        leave too few tracks.
      - Read muxes in the channels, so one lane bus and one neighbor bus cross
        the macros.
-     - global route; open, 67 tracks over the adjusted capacity, all in and
-       beside the spine, with free tracks on every edge (run route-9); the
-       muxes are not yet in the channels
+     - global route; the muxes stand in the channels, and the nets across
+       the middle macro columns fell by a third to a half (run route-11);
+       open, 16 tracks over the adjusted capacity with free tracks on every
+       edge (run route-12)
    * - B5
      - moderate
      - IR drop fed at single points reaches 2.9 to 4.5%.
      - Bumps at a 50 um pitch per rail, each fed over its 16 um pad.
-     - sign-off ir; open, 50.7% on VDD and 32.3% on VSS at SRAM supply pins
-       with M8 straps across the core (run route-10; 84.7% without them)
+     - sign-off ir; met, 2.35% on VDD and 1.73% on VSS with the grid of four
+       levels (run whole-3 on route-12)
    * - S1
      - serious
      - A 128x128 CU must be written back whole before its start, so its own

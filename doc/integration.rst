@@ -339,15 +339,11 @@ test enable is ``scan_en``, so all registers shift.
 Power
 -----
 
-Route-12 has no power or drop figure of its own yet. The whole sign-off run
-whole-3 judges it, and it had not written its power report when these notes
-were written. The figures below are those of run pdn-1, which
-laid the route-10 netlist out on the grid that route-12 also carries, so
-they describe the grid but not route-12's placement. They rest on typical,
-abstract SRAM models and are estimates.
+The figures below are those of the whole sign-off run whole-3 on route-12.
+They rest on typical, abstract SRAM models and are estimates.
 
-Sign-off's power check on pdn-1 gave 158.3 mW for the testbench's workload at
-TT and 1.45 GHz, of which the twenty SRAM macros draw about 123 mW. The
+Sign-off's power check gave 161.6 mW for the testbench's workload at TT and
+1.45 GHz, of which the twenty SRAM macros draw about 123 mW (run pdn-1). The
 drop analysis adds the specification's macro powers, 3.0 mW for each 256x128
 and 1.2 mW for each 256x32 macro, to each macro's Liberty power.
 
@@ -372,12 +368,12 @@ the committed ones.
      - 41.9, 91.9, 141.9, 191.9
      - 22.7, 72.7, 122.7, 172.7
 
-The static drop on pdn-1 is 2.34% (16.4 mV) on VDD and 1.73% (12.1 mV) on
-VSS, worst at the supply pins of 256x32 SRAMs, against the specification's
-3% per rail. Because the top's own drop adds to the block's, the top owner
-and the block must share the 3% between the two levels. With 2.34% used
-inside the block on pdn-1, the top would have 0.66% (4.6 mV at TT) for VDD
-up to the bumps.
+The static drop on route-12 is 2.35% (16.4 mV) on VDD and 1.73% (12.1 mV)
+on VSS (run whole-3), against the specification's 3% per rail. On pdn-1,
+with the same grid, the worst points were the supply pins of 256x32 SRAMs.
+Because the top's own drop adds to the block's, the top owner and the block
+must share the 3% between the two levels. With 2.35% used inside the block,
+the top would have 0.65% (4.6 mV at TT) for VDD up to the bumps.
 
 
 Derates
@@ -530,8 +526,6 @@ What was not judged
   for them.
 * The abstract is not compared with the layout at this level. Sign-off's
   macro checks read it only where the block is instantiated, at the top.
-* Power and static drop were not measured on route-12 for these notes. The
-  figures above are those of pdn-1, on the same grid with another placement.
 * The paths behind the model check's misses on route-12 were not traced, so
   the cause found on route-10 is assumed for them.
 * The clock report at FF is printed only. The insertion, skew and SRAM lead
@@ -542,11 +536,11 @@ Open items
 ----------
 
 These are the rows of ``signoff/pending`` for route-12, with the model
-check's figure from model-check-2. Setup and hold, the static IR drop and
-the throughput have no row. Their last measurements passed (sign-off's
-slack check on route-11 with setup +23.8 ps and hold +9.8 ps, the drop on
-pdn-1 and 512 cycles a pair on throughput-1), and the whole sign-off run
-whole-3 judges them on route-12.
+check's figure from model-check-2. The whole sign-off run whole-3 on
+route-12 passed setup (+29.3 ps), hold (+10.4 ps), the static IR drop and
+the throughput (512 cycles a pair), and failed one item of its clocks check:
+the port skew at one west-strip register, 34.72 ps after the port registers'
+mean against 34.48 ps. That item is the first row below.
 
 .. list-table::
    :header-rows: 1
@@ -554,6 +548,12 @@ whole-3 judges them on route-12.
 
    * - Item
      - Figure and cause
+   * - port skew (sign-off clocks)
+     - ``u_writeback.g_luma_entry[0].data[42]``, behind ``rec_luma_data`` in
+       the west strip, is clocked 34.72 ps after the mean of the 1,275 port
+       registers at SS in the functional mode, against 5% of the period
+       (34.48 ps) (whole-3). Its input budget, counted from the mean, is
+       0.24 ps tighter than the others'.
    * - clock skew
      - 82.2 ps over all ``clk`` sinks at SS, 236.2 to 318.4 ps, against
        60 ps (route-12). The registers alone spread over 51.0 ps, so no SRAM

@@ -552,8 +552,7 @@ mean against 34.48 ps. That item is the first row below.
      - ``u_writeback.g_luma_entry[0].data[42]``, behind ``rec_luma_data`` in
        the west strip, is clocked 34.72 ps after the mean of the 1,275 port
        registers at SS in the functional mode, against 5% of the period
-       (34.48 ps) (whole-3). Its input budget, counted from the mean, is
-       0.24 ps tighter than the others'.
+       (34.48 ps) (whole-3). The port budgets count from the mean.
    * - clock skew
      - 82.2 ps over all ``clk`` sinks at SS, 236.2 to 318.4 ps, against
        60 ps (route-12). The registers alone spread over 51.0 ps, so no SRAM

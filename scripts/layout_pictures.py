@@ -96,7 +96,7 @@ class Picture:
         self.legend_y -= 9
 
     def save(self, png_file, title):
-        self.text(title, self.core.left, self.core.bottom - 6)
+        self.text(f"{title} (made by scripts/layout_pictures.py)", self.core.left, self.core.bottom - 6)
         view = klay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")

@@ -41,3 +41,10 @@ fresh clone of that commit, passed in 21.5 minutes beside the whole sign-off
 run whole-3. Its flow gave the layout of route-12 exactly (setup +30.0 ps and
 hold +10.7 ps in the flow's report, SLVT 28.4%), and the scan shift passed on
 all 17 chains of the final netlist.
+
+ci-dry-6
+--------
+
+The same run on a fresh clone of commit 3c7e002, with the open items and
+documents of whole-3, passed in 21 minutes with the results of ci-dry-5.
+Later commits change pictures and documents only.

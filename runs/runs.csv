@@ -35,3 +35,4 @@ route-11,gds,22.9,0.0,10.0,13,0,31354,route-11.rst
 route-12,gds,30.0,0.0,10.7,16,0,31426,route-11.rst
 ci-dry-4,final,30.0,0.0,10.7,16,0,31426,ci-dry-2.rst
 ci-dry-5,final,30.0,0.0,10.7,16,0,31426,ci-dry-2.rst
+ci-dry-6,final,30.0,0.0,10.7,16,0,31426,ci-dry-2.rst

@@ -97,6 +97,17 @@ SS), and the three west-edge figures agree within 0.15 ps at every corner.
 The AO32 arc that parted the timers on route-10 by 4.0 ps is likely the same
 effect.
 
+To see which timer is nearer to the cell, we simulated the kit's netlist of
+``AO331x1_ASAP7_75t_SL`` in ngspice with the slow models at 0.63 V and
+100 C, a 38 ps input ramp (10 to 90%) and 2.4 fF of load. ``A2`` rising
+alone takes 40.4 ps and ``A2`` with ``A3`` 43.9 ps, so the tied pins slow
+the arc by 3.5 ps, where the writing timer adds 4.8 ps and the open timer
+nothing. ``B1`` rising alone takes 39.9 ps, and ``A1`` with ``B1`` (``A2``,
+``A3``, ``B2`` and ``B3`` high) 27.3 ps, which is 12.6 ps faster, where the
+writing timer takes off 10.8 ps before derating. At a 20 ps ramp the two
+effects are 2.2 and 10.3 ps. The effect is therefore real, and the writing
+timer's models are nearer to the cells than the reference they are held to.
+
 The open timer's own models
 ---------------------------
 
@@ -208,14 +219,17 @@ The final database of route-12 holds 8,540 instances with two inputs on one
 net (of 177,848, fill and tap cells included), mostly AO32, AO332, OA332,
 OA331 and AO331. Sign-off's timer is the open one, so at these gates its
 figures lack the joint switching that the writing timer counts, which on the
-traced paths is 5.3 ps on a late arc and 10.3 ps on an early arc at SS. The
-layout closes in the writing timer, which counts it.
+traced paths is 5.3 ps on a late arc and 10.3 ps on an early arc at SS. By
+the simulation above, sign-off's hold slack through such a gate can be about
+12 ps too large and its setup slack about 3.5 ps. The layout closes in the
+writing timer, which counts the effect.
 
 Not checked
 -----------
 
-The tied-pin cells were not simulated, so it is open which timer is nearer
-to the cells' real delay. The route-10 paths were not traced again. The
+Only the AO331x1 SLVT cell was simulated, on rising outputs, with the
+kit's typical-extracted cell parasitics, and not the AO32, AO332, OA331 or
+OA332 cells. The route-10 paths were not traced again. The
 open timer's models were not tried with a top netlist beyond one input. Only
 the worst path of each missing figure was traced, and only at SS, with the
 TT miss on ``rec_chroma_row`` traced in the writing timer alone. The model

@@ -220,9 +220,14 @@ net (of 177,848, fill and tap cells included), mostly AO32, AO332, OA332,
 OA331 and AO331. Sign-off's timer is the open one, so at these gates its
 figures lack the joint switching that the writing timer counts, which on the
 traced paths is 5.3 ps on a late arc and 10.3 ps on an early arc at SS. By
-the simulation above, sign-off's hold slack through such a gate can be about
-12 ps too large and its setup slack about 3.5 ps. The layout closes in the
-writing timer, which counts the effect.
+the simulation above, sign-off's figures can be too generous by about 12 ps
+of hold and 3.5 ps of setup for each such gate on a path. In the writing
+timer, with the block's functional constraints, timing tied pins together
+costs 415 of the endpoints under 50 ps of hold slack at FF more than 1 ps,
+up to 20.5 ps (``u_param.s8_offset_scaled[1]``, 17.8 against 38.3 ps), and
+287 of those under 80 ps of setup slack at SS, up to 13.5 ps. The worst slacks stay where they are
+(hold 10.68 ps at FF, setup 26.27 ps at SS), so the layout, which closes in
+the writing timer, meets with the effect counted.
 
 Not checked
 -----------

@@ -111,7 +111,7 @@ timer's models are nearer to the cells than the reference they are held to.
 The open timer's own models
 ---------------------------
 
-OpenROAD's ``write_timing_model`` wrote the five models in 3.5 to 4.5
+OpenROAD's ``write_timing_model`` wrote the five models in 3.4 to 4.5
 minutes a session, most of it reading the SPEF, and gave the same tables
 twice from the same inputs. ``scripts/check_model.py`` cannot read them.
 Each setup and hold arc there is a ``scalar`` table, a template that Liberty

@@ -311,13 +311,15 @@ coverage:
 # fails if any of them failed. Sign-off's equiv and rtl checks prove the
 # routed netlist; the project's own proof takes the placed one, since on the
 # routed netlist it ends without an answer where the tree copied clock gates.
-# Sign-off runs on 4 cores, since it holds about 36 GB at this size.
+# Sign-off runs on 4 cores, since it holds about 36 GB at this size. A
+# release run adds SIGNOFF_FLAGS="--release --record".
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: final gds image
 	@status=0; \
 	$(MAKE) power-sources || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k clock-report check-clock-layers check-vt-share check-derates route-check reset-sim || status=1; \
 	$(MAKE) -k scan-sim CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \

@@ -926,12 +926,21 @@ driven as a leaf buffer would drive them, and no gate carries a subtree of its
 own, which the tree builder would balance only coarsely against the rest.
 The copies share the gate's enable and test enable.
 
+The west strip binds the reconstruction input registers only through
+placement. It is lifted before the clock gates are copied, so that the copies
+and the tree's buffers can stand beside those registers. While it held, no
+other cell could enter it, and every gate of the strip's registers stood in
+the channel east of the line-buffer macros, 24 um away across a macro.
+
 The SRAM clock pins are taken off the net before the tree is built. Each is
-then hung on the register tree through two BUFx12f, one beside the pin and one
-at a tap of the tree, and the tap is chosen so that the pin sees the clock 30
-to 40 ps before the mean of the registers that drive the macro's inputs or
-take its outputs. That lead gives the macro's inputs hold time without
-buffers. The taps are chosen again on the global routes.
+then hung on the register tree through two buffers, a BUFx12f beside the pin
+and one at a tap of the tree. The tap is chosen so that the pin sees the clock
+35 ps, within 30 to 40 ps, before the mean of the registers that drive the
+macro's inputs or take its outputs. That lead gives the macro's inputs hold
+time without buffers. The taps' arrivals step by a tree level of about 25 ps,
+so the tap is chosen up to 12 ps early and the buffer at the tap is then made
+weaker (BUFx12f down to BUFx2) to add the rest. The taps are chosen again on
+the global routes.
 
 The tree and the repairs up to global routing are timed with wire estimates
 that forecast extraction, so the tree is balanced on the delays that the
@@ -940,6 +949,7 @@ registers east of x = 160 um came out 18 ps earlier once routed than when the
 tree was balanced, and those in the west 1 ps.
 
 The skew limit covers the SRAM lead, so the registers alone may spread by no
-more than 60 ps less the lead, which is 20 to 30 ps. The layout does not meet
-that yet: on run clock-1c the registers spread over 53.3 ps at SS, as the run
-record clock-1 shows.
+more than 60 ps less the lead, which is 20 to 30 ps. The tree builder is
+bounded to 25 ps of skew for that reason. On run clock-2c the registers
+spread over 28.6 ps at SS and all clock sinks over 54.2 ps, as the run record
+clock-2 shows.

@@ -12,6 +12,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 namespace eval ccp {}
 
+# West strip lifted
+# The strip holds the reconstruction input registers beside their pins
+# through placement (place_regions.tcl). From the tree on it is lifted, so
+# that their clock gates and the tree's buffers may stand beside them. Kept
+# out of it, every such gate stood in the channel east of the line-buffer
+# macros, 24 um from its registers across the macro, and the tree's buffers
+# with it: on route-12 the strip's registers were the late end of the clock,
+# up to 34.7 ps after the port registers' mean (whole-3).
+set strip_group [$block findGroup west_strip]
+if {$strip_group ne "NULL"} {
+  set strip_region [$strip_group getRegion]
+  utl::info FLW 963 "west strip lifted: [llength [$strip_group getInsts]] registers placed in it"
+  odb::dbGroup_destroy $strip_group
+  odb::dbRegion_destroy $strip_region
+}
+
 # SRAM clock pins off the net
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers. cts_post.tcl hangs each pin on the register tree again,

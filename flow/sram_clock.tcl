@@ -61,30 +61,31 @@ proc ccp::macro_registers {block name} {
   dict keys $found
 }
 
-# Moves a tap buffer and times the result on the wires that the step has:
-# estimated from the placement, or global routes made again for the moved
-# nets.
+# Moves a tap buffer to another net.
 proc ccp::move_buffer {buffer net x y} {
-  if {$::ccp::wires eq "global"} {
-    global_route -start_incremental
-  }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  detailed_placement
-  if {$::ccp::wires eq "global"} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
+  ccp::with_wires {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 }
 
+# How far a try is from the target once the tap buffer is sized: up to 12 ps
+# early costs next to nothing, since a weaker buffer makes that up.
+proc ccp::tap_cost {arrival target} {
+  set late [expr {$arrival - $target}]
+  if {$late > 0} {
+    return $late
+  }
+  expr {max(0.0, -$late - 12.0) + 0.01 * -$late}
+}
+
 # Moves the macro's tap buffer to the tap that should bring its pin the lead
-# ahead of its registers, learning the buffers' own delay on each try, and
-# keeps the best try. A buffer already on a tap starts from its own delay.
+# ahead of its registers, or a little earlier, learning the buffers' own delay
+# on each try, and keeps the best try. A buffer already on a tap starts from
+# its own delay, at full size.
 proc ccp::tune_macro {block name registers lead dbu} {
   set buffer [$block findInst ${name}_sram_clock_tap]
   lassign [[[$block findInst $name] findITerm clk] getAvgXY] - x y
@@ -103,25 +104,73 @@ proc ccp::tune_macro {block name registers lead dbu} {
     if {$miss <= 3.0} {
       return
     }
+    set full [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    if {[$buffer getMaster] ne $full} {
+      ccp::with_wires {$buffer swapMaster $full}
+      set arrival [ccp::late $name/clk]
+    }
     set intercept [expr {$arrival - $time - 0.6 * $distance}]
-    set best [list $miss [list $current $time $tap_x $tap_y $distance]]
+    set best [list [ccp::tap_cost $arrival $target] [list $current $time $tap_x $tap_y $distance]]
   }
   for {set try 0} {$try < 6} {incr try} {
-    set tap [ccp::pick_tap $taps $target $x $y $dbu $intercept $tried]
+    set tap [ccp::pick_tap $taps [expr {$target - 6.0}] $x $y $dbu $intercept $tried]
     if {![llength $tap]} break
     lassign $tap net time tap_x tap_y distance
     lappend tried [list $net $tap_x $tap_y]
     ccp::move_buffer $buffer $net $tap_x $tap_y
     set arrival [ccp::late $name/clk]
-    set miss [expr {abs($arrival - $target)}]
-    if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $tap]
+    set cost [ccp::tap_cost $arrival $target]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $tap]
     }
-    if {$miss <= 3.0} break
+    if {$cost <= 0.1} break
     set intercept [expr {$arrival - $time - 0.6 * $distance}]
   }
   lassign [lindex $best 1] net time tap_x tap_y
   if {[list $net $tap_x $tap_y] ne [lindex $tried end]} {
     ccp::move_buffer $buffer $net $tap_x $tap_y
   }
+  ccp::size_tap $block $name $target
+}
+
+# Runs a change to the layout and times the result on the wires that the
+# step has: estimated from the placement, or global routes made again for the
+# changed nets.
+proc ccp::with_wires {script} {
+  if {$::ccp::wires eq "global"} {
+    global_route -start_incremental
+  }
+  uplevel 1 $script
+  detailed_placement
+  if {$::ccp::wires eq "global"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# The taps' arrivals step by a tree level, about 25 ps, so a macro left early
+# by its best tap is delayed by a weaker tap buffer: the sizes below add 1 to
+# 15 ps on these wires. Each is timed on the wires as they stand, since every
+# one is narrower than the full-size buffer and keeps its place. The size
+# nearest the target is kept, with the slew at the driver's input under 48 ps.
+proc ccp::size_tap {block name target} {
+  set buffer [$block findInst ${name}_sram_clock_tap]
+  set input [get_pins ${name}_sram_clock_buffer/A]
+  set arrival [ccp::late $name/clk]
+  if {$arrival >= $target - 1.0} {
+    return
+  }
+  set best [list [expr {$target - $arrival}] [[$buffer getMaster] getName]]
+  foreach size {BUFx6f BUFx10 BUFx4f BUFx3 BUFx8 BUFx5 BUFx4 BUFx2} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    $buffer swapMaster $master
+    set arrival [ccp::late $name/clk]
+    set miss [expr {abs($arrival - $target)}]
+    if {$miss < [lindex $best 0] && [get_property $input slew_max] < 48.0} {
+      set best [list $miss [$master getName]]
+    }
+  }
+  ccp::with_wires {$buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]}
 }

@@ -6,13 +6,14 @@ SYNTH_RUN   = $(SYNTH_TOOL) tools/synth.tcl
 
 # place and route: laypnr runs the OpenROAD flow and the project's OpenROAD
 # scripts. Its tree builder spends skew on timing unless -max_skew bounds it,
-# so a bound is added to the flow's CTS_ARGS: 35 ps, to leave room in the
+# so a bound is added to the flow's CTS_ARGS, to leave room in the
 # specification's 60 ps for the SRAM clock pins 30 to 40 ps ahead of the
-# registers. The tree of route-6 came out at 29.5 ps; 50 gave the same tree,
-# and 15 cost 39 ps of latency.
+# registers. With the west strip's clock gates beside their registers, 25 ps
+# took the routed registers' spread from 39.1 to 30.8 ps for 12 ps more
+# insertion (clock-2); 35 ps had served up to route-12.
 PNR_TOOL := /usr/local/bin/laypnr
 PNR_RUN   = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
-FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS="-max_skew 35"
+FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS="-max_skew 25"
 
 # laypnr's per-net layer rule for the clock trunks (flow/route_pre.tcl)
 CLOCK_TRUNK_HOOK := tools/clock_trunks.tcl

@@ -78,11 +78,16 @@ clock-2b on 4 and clock-2c on 6.
      - passes
      - passes
      - not run
-   * - setup / hold slack
+   * - setup / hold slack, sign-off
      - +29.3 / +10.4 ps
      - +16.3 / +11.5 ps
      - +21.4 / +11.8 ps
      - not run
+   * - setup / hold slack, the flow's final report
+     - +30.0 / +10.7 ps
+     - +19.9 / +11.7 ps
+     - +23.0 / +11.9 ps
+     - +23.1 / +12.1 ps
    * - hold buffers inserted, tree to global route
      - 1,553
      - 1,292

@@ -5,9 +5,10 @@ The chroma predictor ``ccp`` goes into the decoder as a hard macro, one flat
 block of 233.766 x 195.480 um with 20 SRAM macros inside, clocked by ``clk``
 (1.45 GHz) and ``reg_clk`` (100 MHz), with its supply pins on M9. These notes
 tell the top-level owner what the block delivers and what it expects around
-it. The figures come from run route-12, the last routed layout, unless a
-figure names another run. That layout is not signed off, and the open items
-at the end say what still misses.
+it. The figures come from run release-1.0, the layout that the flow gives
+from a clean checkout and whose abstract and timing models are committed in
+``views/``, unless a figure names another run. That layout is not signed
+off, and the open items at the end say what still misses.
 
 The function and the ports are specified in the *Meissa-CCP specification*
 and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
@@ -66,11 +67,12 @@ Outline and pins
 ----------------
 
 The block is 233.766 um wide and 195.480 um high, with its origin at the
-lower left corner. Signal pins are 24 nm wide on M4 to M7 at the die edge.
+lower left corner. Signal pins stand at the die edge, 24 nm wide on M4 and
+M5 and 32 nm wide on M6 and M7.
 Buses alternate between two layers bit by bit (``rec_luma_data[0]`` on M4,
 ``[1]`` on M6 and so on), so that neighboring pins keep their spacing.
 
-.. list-table:: Pins by edge (positions along the edge from the origin, um), route-12
+.. list-table:: Pins by edge (positions along the edge from the origin, um), release-1.0
    :header-rows: 1
    :widths: 10 42 20 28
 
@@ -107,16 +109,17 @@ Buses alternate between two layers bit by bit (``rec_luma_data[0]`` on M4,
      - 5.4 to 228.3
      - M5, M7
 
-The pin table is read from the abstract of route-12. It is the same as on
-route-10, because the signal pins did not move.
+The pin table is read from the abstract of release-1.0. That abstract is
+the same file as the one of route-12, so no pin moved with the new clock
+tree.
 
 VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide from
 y = 2.151 to 193.329 um, 42 of each net, 5.4 um apart for each net and
 alternating between the nets (VSS from x = 4.06 um, VDD from x = 6.76 um).
-Route-10 had one more VDD strap of 0.4 um at the west edge, which the grid of
-route-12 no longer has. The abstract blocks M1 to M8 over the whole block, since
-the block's own signals and grid use them all, and leaves M9 open between the
-supply pins. The top must therefore route no signal across the block, and it
+Route-10 had one more VDD strap of 0.4 um at the west edge, which the grid
+has not had since route-12. The abstract blocks M1 to M8 over the whole
+block, since the block's own signals and grid use them all, and leaves M9
+open between the supply pins. The top must therefore route no signal across the block, and it
 feeds the supply pins from the bumps above them or with its own M9 straps on
 the same tracks.
 
@@ -144,10 +147,10 @@ the insertion delays are underated, and the top's own cell derates apply to
 them as to any cell. With the derates this block closed with, that gives
 the flat block's figures within a few ps, on the safe side, because the
 top's cell derate then also covers the wires inside an arc. For example, the
-SS model of route-12 gives ``pred_data[3]`` a rising clock-to-output of
-382.7 ps at 4 fF (plus the pin's own 0.29 fF), which the top derates to
-421.0 ps. The flat block, timed by the router's timer on the final database
-and SPEF of route-12 with the same constraints, has 418.7 ps, and 382.3 ps
+SS model of release-1.0 gives ``pred_data[3]`` a rising clock-to-output of
+404.2 ps at 4 fF (plus the pin's own 0.29 fF), which the top derates to
+444.6 ps. The flat block, timed by the router's timer on the final database
+and SPEF of release-1.0 with the same constraints, has 442.2 ps, and 403.8 ps
 without derates.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and enter through two-flop
@@ -230,11 +233,13 @@ register that talks to a ``ccp`` port is clocked about when the block's port
 registers are. The table gives the models' figures for a rising clock at the
 clock pin with a 0 ps transition, before the top's derates, and the mean
 arrival at the registers with the block's derates (late and early averaged),
-which the model check's timing session printed (model-check-2). That mean is
+which the model check's timing session printed (model-check-4). That mean is
 the reference of the port budgets. The shift models have the same insertion
-figures as the functional ones.
+figures as the functional ones. With the clock tree of clock-2 the mean
+``clk`` arrival at SS moved from 238.1 ps on route-12 to 260.1 ps, so a top
+that was balanced to the figures of route-12 must be balanced again.
 
-.. list-table:: Insertion delay from the clock pin (ps), models of route-12
+.. list-table:: Insertion delay from the clock pin (ps), models of release-1.0
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -246,36 +251,37 @@ figures as the functional ones.
      - reg_clk max
      - reg_clk mean, derated
    * - SS
-     - 193.2
-     - 275.1
-     - 238.1
-     - 63.9
-     - 72.8
-     - 69.2
+     - 221.2
+     - 278.3
+     - 260.1
+     - 63.3
+     - 70.7
+     - 68.4
    * - TT
-     - 147.4
-     - 206.6
-     - 179.4
-     - 46.4
-     - 54.1
-     - 50.6
+     - 167.3
+     - 208.5
+     - 196.7
+     - 45.8
+     - 52.2
+     - 49.9
    * - FF
-     - 121.9
-     - 171.8
-     - 147.1
-     - 36.5
-     - 43.9
-     - 40.1
+     - 136.8
+     - 170.5
+     - 161.2
+     - 36.0
+     - 42.4
+     - 39.6
 
 ``make clock-report`` gives the ``clk`` figures of the flat block over all
 18,326 sinks (registers and SRAM clock pins), with the late derate and with
 the functional constraints' BUFx2 driving the clock pin, so they lie above
-the models' figures. On route-12 the clock arrives at SS between 236.2 and
-318.4 ps (skew 82.2 ps), and at FF between 144.7 and 194.2 ps (skew 49.5 ps,
-reported only, since the limits hold at SS). The earliest sinks at both
-corners are SRAM clock pins, and the registers alone spread over 51.0 ps at
-SS and 35.6 ps at FF. The SRAM clock pins lead their registers by 28.2 to
-46.8 ps at SS and by 11.5 to 29.8 ps at FF.
+the models' figures. On release-1.0 the clock arrives at SS between 273.4
+and 327.5 ps (skew 54.2 ps), and at FF between 162.8 and 195.3 ps (skew
+32.4 ps, reported only, since the limits hold at SS). The earliest sinks at
+both corners are SRAM clock pins, and the registers alone spread over
+28.6 ps at SS and 15.6 ps at FF. The SRAM clock pins lead their registers by
+31.7 to 38.6 ps at SS and by 17.8 to 24.7 ps at FF. Route-12 had a skew of
+82.2 ps at SS, with its registers spread over 51.0 ps.
 
 
 Resets
@@ -307,19 +313,19 @@ flop (SDFH) has only an inverted output, so the chain inverts at every flop.
 ``ccp_scan_chains.txt`` lists the flops of every chain from ``scan_in`` to
 ``scan_out``, each with its polarity (1 where the flop holds the complement
 of the bit that entered at ``scan_in``), and the polarity at ``scan_out``,
-which is 1 on chains 10 and 13 and 0 on the others.
+which is 1 on chains 11 and 15 and 0 on the others.
 
-.. list-table:: Chains, run route-12
+.. list-table:: Chains, run release-1.0
    :header-rows: 1
    :widths: 30 20 50
 
    * - Chains
      - Clock
      - Length (flops)
-   * - 0 to 9, 11, 12, 14, 15
+   * - 0 to 10, 12 to 14
      - clk
      - 1,144
-   * - 10, 13
+   * - 11, 15
      - clk
      - 1,145
    * - 16
@@ -327,7 +333,9 @@ which is 1 on chains 10 and 13 and 0 on the others.
      - 98
 
 The 16 ``clk`` chains hold 18,306 flops, of which 66 are the spare flops
-(between none and nine on a chain). Chain 16 holds no spare flop.
+(two to six on a chain). Chain 16 holds no spare flop. The chains were
+stitched again on the new clock tree, so the longer chains are now 11 and 15
+where route-12 had 10 and 13.
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` high. In the shift
 mode ``scan_en`` is timed against ``clk`` with half of its period outside the
@@ -351,7 +359,7 @@ The SoC feeds the block from flip-chip bumps 50 um apart per rail, each over a
 16 um pad on the M9 straps. The VDD grid is centered on the die and the VSS
 grid is offset by half a pitch in both directions. ``scripts/power_sources.tcl``
 places them from the final DEF, and ``signoff/ccp.power.toml`` holds the
-result. The sites written from the final DEF of route-12 are the same as
+result. The sites written from the final DEF of release-1.0 are the same as
 the committed ones.
 
 .. list-table:: Bump sites (pad centers, um from the block's origin)
@@ -396,13 +404,13 @@ changed nets, routes only those nets and leaves the base layers as they are.
 The groups are described in the *Meissa-CCP specification*, section Spare
 cells.
 
-The final database of route-12 holds 792 instances named ``spare_*`` in 66
+The final database of release-1.0 holds 792 instances named ``spare_*`` in 66
 groups of 12 (``spare_G_N`` is cell N of group G). The groups stand about
 20 um apart in the east region, the channels between the macro columns and
-the spine, between x = 12.8 and 231.3 um and y = 11.9 and 190.6 um, and the
+the spine, between x = 12.8 and 231.3 um and y = 11.3 and 191.7 um, and the
 final DEF gives every position.
 
-.. list-table:: Spare cells in the final database, route-12
+.. list-table:: Spare cells in the final database, release-1.0
    :header-rows: 1
    :widths: 40 20 40
 
@@ -434,12 +442,12 @@ final DEF gives every position.
      - 66
      - 1
    * - SDFHx1, SDFHx2, SDFHx4
-     - 47, 16, 3
+     - 50, 15, 1
      - 1
 
 The gates and tie cells (726) are marked dont_touch. The spare flops are
 not, because the tree builder stops on a dont_touch sink, so they sit on the
-``clk`` tree and on the scan chains like any other flop. Repair upsized 19 of
+``clk`` tree and on the scan chains like any other flop. Repair upsized 16 of
 them, although the specification's group lists an SDFHx1, so an ECO that
 takes over a spare flop should read its cell from the database.
 
@@ -535,12 +543,35 @@ What was not judged
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` for route-12, with the model
-check's figure from model-check-2. The whole sign-off run whole-3 on
-route-12 passed setup (+29.3 ps), hold (+10.4 ps), the static IR drop and
-the throughput (512 cycles a pair), and failed one item of its clocks check:
-the port skew at one west-strip register, 34.72 ps after the port registers'
-mean against 34.48 ps. That item is the first row below.
+The whole sign-off run whole-3 on route-12 passed setup (+29.3 ps), hold
+(+10.4 ps), the static IR drop and the throughput (512 cycles a pair), and
+failed one item of its clocks check: the port skew at one west-strip
+register, 34.72 ps after the port registers' mean against 34.48 ps. Route-12
+also missed the specification's clock skew and SRAM clock offset. The clock
+tree of clock-2, which release-1.0 carries, closes all three. The figures
+below are from the clock report of release-1.0 and from the sign-off checks
+of clock-2, and the whole sign-off of release-1.0 is still to confirm them.
+
+.. list-table:: Closed by the clock tree of clock-2
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - route-12
+     - release-1.0
+   * - clock skew, all ``clk`` sinks at SS (limit 60 ps)
+     - 82.2 ps, 236.2 to 318.4 ps
+     - 54.2 ps, 273.4 to 327.5 ps
+   * - SRAM clock pins 30 to 40 ps ahead of their registers
+     - 11 of 20 (28.2 to 46.8 ps)
+     - 20 of 20 (31.7 to 38.6 ps)
+   * - port skew, func SS (limit 34.48 ps)
+     - 34.72 ps at ``u_writeback.g_luma_entry[0].data[42]`` (whole-3)
+     - passed on clock-2a and clock-2b, with the port registers from 8.9 ps
+       before to 12.1 ps after their mean (clock-2b), not yet run on
+       release-1.0
+
+These are the rows of ``signoff/pending`` that stay open on release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -548,22 +579,9 @@ mean against 34.48 ps. That item is the first row below.
 
    * - Item
      - Figure and cause
-   * - port skew (sign-off clocks)
-     - ``u_writeback.g_luma_entry[0].data[42]``, behind ``rec_luma_data`` in
-       the west strip, is clocked 34.72 ps after the mean of the 1,275 port
-       registers at SS in the functional mode, against 5% of the period
-       (34.48 ps) (whole-3). The port budgets count from the mean.
-   * - clock skew
-     - 82.2 ps over all ``clk`` sinks at SS, 236.2 to 318.4 ps, against
-       60 ps (route-12). The registers alone spread over 51.0 ps, so no SRAM
-       lead of 30 to 40 ps fits under 60 ps beside them. The best of three
-       attempts was 75.0 ps (clock-1c).
-   * - SRAM clock offset
-     - 11 of 20 SRAM clock pins 30 to 40 ps ahead of their registers, the
-       others 28.2 to 46.8 ps ahead (route-12)
    * - global route overflow
-     - 16 tracks over the adjusted capacity after the last repair, every
-       edge with free tracks, and no router violation (route-12)
+     - 31 tracks over the adjusted capacity after the last repair, every
+       edge with free tracks, and no router violation (release-1.0)
    * - model check
      - every timing model misses on two or three west-edge control inputs
        (``rec_chroma_valid``, ``rec_luma_valid``, ``rec_chroma_row``) by up

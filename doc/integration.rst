@@ -468,13 +468,14 @@ and ``scan_en`` into the ``reg_clk`` domain in the shift mode, which the
 block bounds by ``set_max_delay`` rather than a register check, are printed
 and marked as not compared.
 
-On route-12 (run model-check-2) every model fails the check, each time on
-two or three of the west-edge control inputs, and every figure outside the
-tolerance errs on the safe side, which means that the model asks for more
-setup or hold than the open timer finds. All clock-to-output figures agree
-within 0.61 ps, and all other setup and hold figures within 1.36 ps.
+On release-1.0 (run model-check-4) every model fails the check, each time
+on three to four control inputs of the west and east edges, and every
+figure outside the tolerance errs on the safe side, which means that the
+model asks for more setup or hold than the open timer finds. All
+clock-to-output figures agree within 0.64 ps, and all other setup and hold
+figures within 1.88 ps.
 
-.. list-table:: Model check, run model-check-2 on the views of route-12
+.. list-table:: Model check, run model-check-4 on the views of release-1.0
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -483,36 +484,45 @@ within 0.61 ps, and all other setup and hold figures within 1.36 ps.
      - Largest miss (ps)
      - Groups outside, all on the safe side
    * - func SS
-     - 32 of 34
-     - 7.9
-     - ``rec_chroma_valid`` (setup), ``rec_luma_valid`` (setup and hold)
+     - 30 of 34
+     - 5.8
+     - ``rec_chroma_valid`` and ``rec_luma_valid`` (setup and hold),
+       ``conv_valid`` and ``pred_ready`` (hold)
    * - func TT
-     - 31 of 34
-     - 3.6
-     - the same, and ``rec_chroma_row`` (setup)
+     - 30 of 34
+     - 4.2
+     - ``rec_chroma_valid`` (setup), ``rec_luma_valid`` (setup and hold),
+       ``pred_ready`` and ``rec_chroma_row`` (hold)
    * - func FF
      - 31 of 34
-     - 3.7
-     - as func TT
+     - 5.2
+     - ``rec_chroma_valid`` (setup), ``rec_luma_valid`` (setup and hold),
+       ``pred_ready`` (hold)
    * - shift SS
-     - 33 of 35
-     - 7.9
+     - 31 of 35
+     - 5.8
      - as func SS
    * - shift FF
      - 32 of 35
-     - 3.7
-     - as func TT
+     - 5.2
+     - as func FF
 
-On route-10 (run model-check-1) the same check missed on four to six groups,
-by up to 9.1 ps at SS. There, the timer that writes the models gave
-``rec_chroma_valid`` exactly the model's setup, and the two timers read one
-AO32 arc on that path 4.0 ps apart. The route-12 paths were not traced
-again, so that cause is likely but not shown for them. A top that is timed
-with these models sees up to 7.9 ps less slack than the flat block on these
-inputs, and none more. The check stays failing until the two timers agree
-there.
+The misses come from one difference between the two timers. Where two
+inputs of a gate share a net, the timer that writes the models times them
+as switching together, and the open timer lets one input switch at a time.
+On route-12 the models passed the check with only that switched off, and a
+simulation of an AO331 cell showed that the effect is real and that the
+models are nearer to the cell (run model-check-3). The west-edge paths of
+release-1.0 run through the same gates. On the east-edge paths the last
+gate before the register has an input that carries the complement of the
+switching input, one inverter or buffer later, and only there do the timers
+part, by 4.2 to 5.7 ps (model-check-4). The same effect is likely there but
+not shown. A top that is timed with these models sees up to 5.8 ps less
+slack than the flat block on these inputs, and none more. The check stays
+failing until the two timers agree there.
 
-The check was seen to fail on a bad input on both layouts. On route-12, a
+The check was seen to fail on a bad input on route-10 and route-12, and the
+script has not changed since. On route-12, a
 copy of the SS model with the 0 ps row of every ``cmd_valid`` setup table
 raised by 5 ps failed at ``cmd_valid`` by 4.95 and 4.96 ps, while the rows at
 40 ps, left as they were, stayed within 0.07 ps.
@@ -534,8 +544,10 @@ What was not judged
   for them.
 * The abstract is not compared with the layout at this level. Sign-off's
   macro checks read it only where the block is instantiated, at the top.
-* The paths behind the model check's misses on route-12 were not traced, so
-  the cause found on route-10 is assumed for them.
+* Only the worst path at SS of each group that misses was traced. The cause
+  of the east-edge misses is assumed to be the joint timing of inputs that
+  switch together, and the models were not written again without it to
+  show this.
 * The clock report at FF is printed only. The insertion, skew and SRAM lead
   limits are held at SS.
 
@@ -583,8 +595,9 @@ These are the rows of ``signoff/pending`` that stay open on release-1.0.
      - 31 tracks over the adjusted capacity after the last repair, every
        edge with free tracks, and no router violation (release-1.0)
    * - model check
-     - every timing model misses on two or three west-edge control inputs
-       (``rec_chroma_valid``, ``rec_luma_valid``, ``rec_chroma_row``) by up
-       to 7.9 ps at SS, all on the safe side (model-check-2). On route-10
-       the models' timer read some cell arcs up to 4 ps slower than the
-       open timer.
+     - every timing model misses on three or four control inputs
+       (``rec_chroma_valid``, ``rec_luma_valid``, ``pred_ready``, and
+       ``conv_valid`` at SS or ``rec_chroma_row`` at TT) by up to 5.8 ps at
+       SS, all on the safe side (model-check-4). The timer that writes the
+       models times inputs that switch together jointly, and the open timer
+       one at a time (model-check-3).

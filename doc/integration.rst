@@ -119,9 +119,9 @@ alternating between the nets (VSS from x = 4.06 um, VDD from x = 6.76 um).
 Route-10 had one more VDD strap of 0.4 um at the west edge, which the grid
 has not had since route-12. The abstract blocks M1 to M8 over the whole
 block, since the block's own signals and grid use them all, and leaves M9
-open between the supply pins. The top must therefore route no signal across the block, and it
-feeds the supply pins from the bumps above them or with its own M9 straps on
-the same tracks.
+open between the supply pins. The top must therefore route no signal across
+the block, and it feeds the supply pins from the bumps above them or with
+its own M9 straps on the same tracks.
 
 
 Timing models
@@ -469,7 +469,7 @@ block bounds by ``set_max_delay`` rather than a register check, are printed
 and marked as not compared.
 
 On release-1.0 (run model-check-4) every model fails the check, each time
-on three to four control inputs of the west and east edges, and every
+on three or four control inputs of the west and east edges, and every
 figure outside the tolerance errs on the safe side, which means that the
 model asks for more setup or hold than the open timer finds. All
 clock-to-output figures agree within 0.64 ps, and all other setup and hold
@@ -507,25 +507,25 @@ figures within 1.88 ps.
      - 5.2
      - as func FF
 
-The misses come from one difference between the two timers. Where two
-inputs of a gate share a net, the timer that writes the models times them
-as switching together, and the open timer lets one input switch at a time.
-On route-12 the models passed the check with only that switched off, and a
-simulation of an AO331 cell showed that the effect is real and that the
-models are nearer to the cell (run model-check-3). The west-edge paths of
-release-1.0 run through the same gates. On the east-edge paths the last
-gate before the register has an input that carries the complement of the
-switching input, one inverter or buffer later, and only there do the timers
-part, by 4.2 to 5.7 ps (model-check-4). The same effect is likely there but
-not shown. A top that is timed with these models sees up to 5.8 ps less
-slack than the flat block on these inputs, and none more. The check stays
-failing until the two timers agree there.
+On the west edge the misses come from one difference between the two
+timers. Where two inputs of a gate share a net, the timer that writes the
+models times them as switching together, and the open timer lets one input
+switch at a time. On route-12 the models passed the check with only that
+switched off, and a simulation of an AO331 cell showed that the effect is
+real and that the models are nearer to the cell (run model-check-3). The
+west-edge paths of release-1.0 run through the same gates. On the east-edge
+paths the last gate before the register has an input that carries the
+complement of the switching input, one inverter or buffer later, and only
+there do the timers part, by 4.2 to 5.7 ps (model-check-4). The same effect
+is likely there but not shown. A top that is timed with these models sees
+up to 5.8 ps less slack than the flat block on these inputs, and none more.
+The check stays failing until the two timers agree there.
 
 The check was seen to fail on a bad input on route-10 and route-12, and the
-script has not changed since. On route-12, a
-copy of the SS model with the 0 ps row of every ``cmd_valid`` setup table
-raised by 5 ps failed at ``cmd_valid`` by 4.95 and 4.96 ps, while the rows at
-40 ps, left as they were, stayed within 0.07 ps.
+script has not changed since. On route-12, a copy of the SS model with the
+0 ps row of every ``cmd_valid`` setup table raised by 5 ps failed at
+``cmd_valid`` by 4.95 and 4.96 ps, while the rows at 40 ps, left as they
+were, stayed within 0.07 ps.
 
 
 What was not judged

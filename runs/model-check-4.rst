@@ -119,21 +119,43 @@ includes the 0.05 ps wire into ``B2``)::
 
 Both timers pick the same endpoint for each of these paths. The capture
 clock differs by 0.03 to 0.09 ps and the hold time by up to 0.44 ps, so the
-last gate makes most of each miss. Two inputs of that gate switch together,
-one of them an inverter or buffer later, and the writing timer likely counts
-that as it counts tied pins. This was not shown, because the models were not
-written again with the joint timing of tied pins switched off.
+last gate makes most of each miss. Two inputs of that gate carry one
+signal, one of them an inverter or buffer later.
 
-No model or check was changed. The pending row of the model check stays
-open with the new figures.
+To confirm the cause, we wrote the five models again with the same timer
+from the same final database, SPEF and constraints, with only its joint
+timing of gate inputs that carry one signal switched off, and held them to
+the reference tables above (``build/rel-0/joint0``). All five pass::
+
+  PASS model-check func_ss: 34 of 34 port groups within 2 ps or 1%, 0 figures outside
+  PASS model-check func_tt: 34 of 34 port groups within 2 ps or 1%, 0 figures outside
+  PASS model-check func_ff: 34 of 34 port groups within 2 ps or 1%, 0 figures outside
+  PASS model-check shift_ss: 35 of 35 port groups within 2 ps or 1%, 0 figures outside
+  PASS model-check shift_ff: 35 of 35 port groups within 2 ps or 1%, 0 figures outside
+
+  conv_valid           hold   clk      fall     0    172.19    172.25   -0.06  ok
+  pred_ready           hold   clk      rise     0    173.13    173.16   -0.03  ok
+
+Setup and hold then agree within 0.15 ps and clock-to-output within
+0.64 ps. Written the same way with the setting left at its default, the SS
+model came out byte for byte equal to the committed ``ccp_func_ss.lib``, so
+that setting is the only difference. The east-edge misses therefore have the
+cause of model-check-3, which also covers inputs that carry one signal
+through a buffer or an inverter.
+
+No model or check was changed, since model-check-3 found the writing
+timer's models nearer to the cells. The pending row of the model check
+stays open with the new figures.
 
 Not checked
 -----------
 
 Only the worst path at SS was traced for each group that misses at SS. The
-misses at TT and FF, and ``rec_chroma_row`` at TT, were not traced. The
-models were not written again with tied pins timed one at a time, so it is
-not known whether that would also close the east-edge misses. The check
+misses at TT and FF, and ``rec_chroma_row`` at TT, were not traced, and are
+put down to the same cause because the models without joint timing pass
+there too. No cell of the east-edge paths was simulated, so how far the
+joint timing of an AO32 whose inputs carry a signal and its complement is
+right was not judged. The check
 was not run again on a bad input, because the script did not change since
 model-check-2. It reads the worst bit of each port group at 0 and 40 ps and a
 4 fF load, so the tables' other points and every other bit are not compared.

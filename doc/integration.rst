@@ -507,19 +507,21 @@ figures within 1.88 ps.
      - 5.2
      - as func FF
 
-On the west edge the misses come from one difference between the two
-timers. Where two inputs of a gate share a net, the timer that writes the
-models times them as switching together, and the open timer lets one input
-switch at a time. On route-12 the models passed the check with only that
-switched off, and a simulation of an AO331 cell showed that the effect is
-real and that the models are nearer to the cell (run model-check-3). The
-west-edge paths of release-1.0 run through the same gates. On the east-edge
-paths the last gate before the register has an input that carries the
-complement of the switching input, one inverter or buffer later, and only
-there do the timers part, by 4.2 to 5.7 ps (model-check-4). The same effect
-is likely there but not shown. A top that is timed with these models sees
-up to 5.8 ps less slack than the flat block on these inputs, and none more.
-The check stays failing until the two timers agree there.
+The misses come from one difference between the two timers. Where two
+inputs of a gate carry one signal, on one net or through a buffer or an
+inverter, the timer that writes the models times them as switching
+together, and the open timer lets one input switch at a time. On the
+west-edge paths the two inputs share a net. On the east-edge paths the last
+gate before the register has an input that carries the complement of the
+switching input, one inverter or buffer later, and only there do the timers
+part, by 4.2 to 5.7 ps. Written again with only that joint timing switched
+off, all five models of release-1.0 pass the check within 0.15 ps of setup
+and hold (model-check-4), as those of route-12 did (model-check-3). A
+simulation of an AO331 cell showed that the effect is real and that the
+models are nearer to the cell (model-check-3), so the committed models keep
+it. A top that is timed with these models sees up to 5.8 ps less slack than
+the flat block on these inputs, and none more. The check stays failing
+until the two timers agree there.
 
 The check was seen to fail on a bad input on route-10 and route-12, and the
 script has not changed since. On route-12, a copy of the SS model with the
@@ -544,10 +546,10 @@ What was not judged
   for them.
 * The abstract is not compared with the layout at this level. Sign-off's
   macro checks read it only where the block is instantiated, at the top.
-* Only the worst path at SS of each group that misses was traced. The cause
-  of the east-edge misses is assumed to be the joint timing of inputs that
-  switch together, and the models were not written again without it to
-  show this.
+* Only the worst path at SS of each group that misses was traced, and only
+  the AO331 cell was simulated. Whether the joint timing of an AO32 whose
+  inputs carry a signal and its complement (the east-edge misses) is nearer
+  to the cell than the open timer was not judged.
 * The clock report at FF is printed only. The insertion, skew and SRAM lead
   limits are held at SS.
 
@@ -599,5 +601,6 @@ These are the rows of ``signoff/pending`` that stay open on release-1.0.
        (``rec_chroma_valid``, ``rec_luma_valid``, ``pred_ready``, and
        ``conv_valid`` at SS or ``rec_chroma_row`` at TT) by up to 5.8 ps at
        SS, all on the safe side (model-check-4). The timer that writes the
-       models times inputs that switch together jointly, and the open timer
-       one at a time (model-check-3).
+       models times gate inputs that carry one signal as switching together,
+       and the open timer one at a time. With that switched off, every model
+       passes (model-check-3, model-check-4).

@@ -312,7 +312,8 @@ coverage:
 # routed netlist; the project's own proof takes the placed one, since on the
 # routed netlist it ends without an answer where the tree copied clock gates.
 # Sign-off runs on 4 cores, since it holds about 36 GB at this size. A
-# release run adds SIGNOFF_FLAGS="--release --record".
+# release run adds SIGNOFF_FLAGS=--release; sign-off takes --record only in a
+# run without the release bars.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 signoff: final gds image

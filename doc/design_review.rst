@@ -97,7 +97,7 @@ not built yet, the row says so.
        channels, the region table with measured areas, each region at or
        under 70%.
      - ``make check-floorplan``: met on the placed and the routed layout of
-       route-12 (68.5% at most, in a channel)
+       release-1.0 (67.5% at most, in a channel)
    * - B2
      - serious
      - The 564 ps stage budget left out skew and clock derate.
@@ -108,8 +108,8 @@ not built yet, the row says so.
      - Hold at 1,800 SRAM inputs costs thousands of buffers if the SRAM clock
        pins are balanced or late.
      - SRAM clock pins 30 to 40 ps ahead of their registers.
-     - ``make clock-report``; open, 11 of 20 pins in the window, the others
-       28.2 to 46.8 ps ahead (run route-12)
+     - ``make clock-report``; met, 20 of 20 pins 31.7 to 38.6 ps ahead
+       (run release-1.0)
    * - B4
      - moderate
      - Over the macros only M6 runs east-west, and 800 read bits a tier
@@ -118,14 +118,14 @@ not built yet, the row says so.
        the macros.
      - global route; the muxes stand in the channels, and the nets across
        the middle macro columns fell by a third to a half (run route-11);
-       open, 16 tracks over the adjusted capacity with free tracks on every
-       edge (run route-12)
+       open, 31 tracks over the adjusted capacity with free tracks on every
+       edge (run release-1.0)
    * - B5
      - moderate
      - IR drop fed at single points reaches 2.9 to 4.5%.
      - Bumps at a 50 um pitch per rail, each fed over its 16 um pad.
-     - sign-off ir; met, 2.35% on VDD and 1.73% on VSS with the grid of four
-       levels (run whole-3 on route-12)
+     - sign-off ir; met, 2.34% on VDD and 1.73% on VSS with the grid of four
+       levels (run release-1.0)
    * - S1
      - serious
      - A 128x128 CU must be written back whole before its start, so its own

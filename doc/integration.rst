@@ -347,10 +347,10 @@ test enable is ``scan_en``, so all registers shift.
 Power
 -----
 
-The figures below are those of the whole sign-off run whole-3 on route-12.
+The figures below are those of the whole sign-off run of release-1.0.
 They rest on typical, abstract SRAM models and are estimates.
 
-Sign-off's power check gave 161.6 mW for the testbench's workload at TT and
+Sign-off's power check gave 161.0 mW for the testbench's workload at TT and
 1.45 GHz, of which the twenty SRAM macros draw about 123 mW (run pdn-1). The
 drop analysis adds the specification's macro powers, 3.0 mW for each 256x128
 and 1.2 mW for each 256x32 macro, to each macro's Liberty power.
@@ -376,12 +376,13 @@ the committed ones.
      - 41.9, 91.9, 141.9, 191.9
      - 22.7, 72.7, 122.7, 172.7
 
-The static drop on route-12 is 2.35% (16.4 mV) on VDD and 1.73% (12.1 mV)
-on VSS (run whole-3), against the specification's 3% per rail. On pdn-1,
+The static drop of release-1.0 is 2.34% (16.4 mV) on VDD and 1.73% (12.1 mV)
+on VSS, against the specification's 3% per rail (maps in
+``doc/drop_release-1.0_VDD.png`` and ``doc/drop_release-1.0_VSS.png``). On pdn-1,
 with the same grid, the worst points were the supply pins of 256x32 SRAMs.
 Because the top's own drop adds to the block's, the top owner and the block
-must share the 3% between the two levels. With 2.35% used inside the block,
-the top would have 0.65% (4.6 mV at TT) for VDD up to the bumps.
+must share the 3% between the two levels. With 2.34% used inside the block,
+the top would have 0.66% (4.6 mV at TT) for VDD up to the bumps.
 
 
 Derates
@@ -562,9 +563,9 @@ The whole sign-off run whole-3 on route-12 passed setup (+29.3 ps), hold
 failed one item of its clocks check: the port skew at one west-strip
 register, 34.72 ps after the port registers' mean against 34.48 ps. Route-12
 also missed the specification's clock skew and SRAM clock offset. The clock
-tree of clock-2, which release-1.0 carries, closes all three. The figures
-below are from the clock report of release-1.0 and from the sign-off checks
-of clock-2, and the whole sign-off of release-1.0 is still to confirm them.
+tree of clock-2, which release-1.0 carries, closes all three: the whole
+sign-off run of release-1.0 with the release bars passed every clocks item
+and said SIGNOFF PASS, and its clock report gave the figures below.
 
 .. list-table:: Closed by the clock tree of clock-2
    :header-rows: 1
@@ -581,9 +582,9 @@ of clock-2, and the whole sign-off of release-1.0 is still to confirm them.
      - 20 of 20 (31.7 to 38.6 ps)
    * - port skew, func SS (limit 34.48 ps)
      - 34.72 ps at ``u_writeback.g_luma_entry[0].data[42]`` (whole-3)
-     - passed on clock-2a and clock-2b, with the port registers from 8.9 ps
-       before to 12.1 ps after their mean (clock-2b), not yet run on
-       release-1.0
+     - passed in the whole sign-off run of release-1.0 (clocks, 16 of 16
+       items); on clock-2b the port registers stood from 8.9 ps before to
+       12.1 ps after their mean
 
 These are the rows of ``signoff/pending`` that stay open on release-1.0.
 

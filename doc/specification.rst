@@ -889,9 +889,9 @@ with a mux for each reader (route-11b) and with the channel stages
 
 The buses cut the nets across columns 1 to 5 by a third to a half. Columns
 6 and 7, which the lane, merge and copy buses cross between channels c and
-d, carry as many as before or more. On route-12 the global routes end 16
-tracks over the adjusted capacity (76 on route-11b), and every region stays
-at or under 70% after routing.
+d, carry as many as before or more. On release-1.0 the global routes end 31
+tracks over the adjusted capacity (16 on route-12, 76 on route-11b), and every
+region stays at or under 70% after routing.
 
 Clock tree
 ~~~~~~~~~~

@@ -48,3 +48,13 @@ ci-dry-6
 The same run on a fresh clone of commit 3c7e002, with the open items and
 documents of whole-3, passed in 21 minutes with the results of ci-dry-5.
 Later commits change pictures and documents only.
+
+ci-dry-7
+--------
+
+The same run on a fresh clone of commit 0a09f05, the release commit with the
+clock changes of clock-2, passed in 20.9 minutes beside a first attempt at
+the release run, which was cut off with the machine. Its layout is that of
+release-1.0 (SLVT 23.1%), the scan shift passed on all 17 chains of the
+final netlist, and the equivalence proof of the placed netlist ended
+EQUIVALENT. Later commits change documents and pictures only.

@@ -39,3 +39,6 @@ ci-dry-6,final,30.0,0.0,10.7,16,0,31426,ci-dry-2.rst
 clock-2a,final,19.9,0.0,11.7,21,0,31251,clock-2.rst
 clock-2b,final,23.0,0.0,11.9,20,0,31260,clock-2.rst
 clock-2c,final,23.1,0.0,12.1,31,0,31225,clock-2.rst
+ci-dry-7,final,23.1,0.0,12.1,31,0,31225,ci-dry-2.rst
+release-1.0,final,23.1,0.0,12.1,31,0,31225,release-1.0.rst
+record-2,signoff,21.2,0.0,11.8,31,0,31225,release-1.0.rst

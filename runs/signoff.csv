@@ -1,7 +1,7 @@
 name,figure,value
 ccp,bench_latency_cycles,34
 ccp,bench_pair32_cycles,512
-ccp,cell_area_um2,13627.2
+ccp,cell_area_um2,13426.6
 ccp,core_area_um2,43860.9
 ccp,die_area_um2,45696.6
 ccp,excepted_endpoints,364

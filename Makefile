@@ -327,3 +327,6 @@ signoff: final gds image
 	$(MAKE) -k model-check || status=1; \
 	$(MAKE) -k equiv CHECK_ODB=$(RESULTS)/3_place.odb || status=1; \
 	echo "make signoff: exit $$status"; exit $$status
+
+# Release 1.1: the ECO on the 1.0 layout
+include eco/eco1.mk

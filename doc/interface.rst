@@ -10,6 +10,9 @@ prediction, 8 samples a beat. A register port on its own clock holds the mode
 enables and the picture width. All other ports run on ``clk``. The function
 behind these ports is given in the *Meissa-CCP specification*.
 
+This edition describes release 1.1. Its one change from release 1.0 at the
+ports is marked "Release 1.1" in the sections Register port and Commands.
+
 
 Ports
 -----
@@ -375,7 +378,9 @@ at 1.45 GHz, and the write is not acknowledged while ``clk`` is stopped.
      - 0x0000_0000
      - bits 15:0 COMPONENTS, component blocks whose last beat has left,
        modulo 65,536. Bit 16 WIDTH_ERROR, a start reached past WIDTH. Bit 17
-       RESERVED_CMD, a command with opcode 11 was accepted. Bits 31:18 read 0
+       RESERVED_CMD, a command with opcode 11 was accepted. Release 1.1:
+       also set by an accepted START with mode 3 or a width or height code
+       of 5 to 7. Bits 31:18 read 0
    * - 0x3
      - ID
      - read only
@@ -412,6 +417,12 @@ W x H / 8 prediction beats, in the order of the starts. The CTU column of a
 start is x >> 6, and CTU_END k closes CTU column k. A start that breaks the
 placement rules of the specification still gives W x H / 8 beats, but their
 values are not defined.
+
+Release 1.1: a START with a reserved mode or size code sets RESERVED_CMD
+when it is accepted (*Meissa-CCP specification*, section Commands), and is
+otherwise carried out as in release 1.0. While such a START waits at the port
+with ``cmd_ready`` low, the bit is not yet set, and ``cmd_data`` sets nothing
+while ``cmd_valid`` is low.
 
 
 Reconstruction beats

@@ -27,6 +27,12 @@ reference decoder, and no conformance stream has been run. The reference model
 (``model/ccp_model.sv``) is bit-exact to this document and is the testbench's
 scoreboard.
 
+This edition describes release 1.1, a metal-only ECO of release 1.0 with one
+change of function, which is marked "Release 1.1" in the section Commands
+here and in the section Register port of the interface document. The RTL,
+model and testbench of release 1.0 stay as they are, and release 1.1 applies
+its changes to a copy from the patches in ``eco/``.
+
 
 Operation
 ---------
@@ -150,11 +156,20 @@ zero and are ignored.
      -
 
 Opcode 00 is a no-operation, and opcode 11 is a no-operation that sets the
-reserved-command bit of STATUS. The decoder must keep a block inside its CTU
-(x mod 64 + W <= 64, y + H <= 64), x a multiple of 8 for W of 8 or more and of
-4 for W = 4, and y a multiple of 4. A start whose block reaches past the
-picture width register (2x + 2W above the width) sets the width-error bit of
-STATUS and is predicted as usual.
+reserved-command bit of STATUS.
+
+Release 1.1: a START whose mode is 3, or whose width or height code is 5, 6
+or 7, also sets the reserved-command bit once it is accepted. The start itself
+is carried out as in release 1.0, with mode 3 taken as 0 and the codes as 4,
+so its predictions, its latency and the throughput do not change. For example
+a START with mode 0 and width code 6 predicts a 64-wide block and sets the
+bit, while one with width code 4 predicts the same block and leaves it clear.
+
+The decoder must keep a block inside its CTU (x mod 64 + W <= 64,
+y + H <= 64), x a multiple of 8 for W of 8 or more and of 4 for W = 4, and y a
+multiple of 4. A start whose block reaches past the picture width register
+(2x + 2W above the width) sets the width-error bit of STATUS and is predicted
+as usual.
 
 CTU_END k is sent after the last start and the last reconstruction beat of CTU
 column k. It copies luma row 127 and Cb and Cr row 63 of the CTU buffers into
@@ -618,23 +633,40 @@ The levels share the 21 mV as follows.
    * - Level
      - Load that sizes it
      - Budget (mV)
+     - Release 1.0, VDD / VSS (mV)
    * - Bump and M8/M9 mesh
      - 15 mA spread from a 16 um pad over a 50 um square, 1.35 ohm a square
        each way
      - 6
+     - 3.4 / 1.5
    * - Via stacks
      - 7.5 mA of a 256x32 SRAM through the seven M5-to-M8 stacks of its one
        VDD strap (7 ohm each), 50 uA per stack in the logic
      - 8
+     - 9.8 / 7.6
    * - M5 straps
      - about 1 mA from each stack into an SRAM's strap of 3.9 ohm per um
      - 3
+     - 0.9 / 1.1
    * - Rails
      - 1 uA per um of rail between M5 straps 5.4 um apart
      - 2
+     - 0.0 / 0.0
    * - SRAM pins
      - 7.5 mA (256x32) or 10 mA (256x128) over the M4 pins and their vias
      - 2
+     - 2.2 / 0.8
+
+The last column splits the drop at the worst supply pin of each rail on the
+layout of release 1.0 (run record-3). Both pins are on 256x32 SRAMs
+(``u_bank_line_luma0`` for VDD, ``u_bank_ctu_cr`` for VSS), so the rails carry
+none of it. Each grid edge's drop comes from sign-off's current in that edge,
+and the drops are added along the path that the current takes from the bumps,
+as in run pdn-1. About 152,000 of the 1,060,000 resistors of each rail have no
+current in sign-off's table and count as carrying none, so the split accounts for
+16.3 of the 16.4 mV on VDD and 11.0 of the 12.1 mV on VSS. The via stacks
+take 9.8 mV on VDD, more than their budget of 8 mV, while both rails stay
+within 21 mV.
 
 Scan
 ~~~~

@@ -82,8 +82,8 @@ class Picture:
     def box(self, layer, box):
         self.top.shapes(layer).insert(box)
 
-    def text(self, label, x, y, centred=False):
-        text = kdb.DText(label, kdb.DTrans(x, y))
+    def text(self, label, x, y, centred=False, upright=False):
+        text = kdb.DText(label, kdb.DTrans(kdb.DTrans.R90 if upright else kdb.DTrans.R0, x, y))
         text.valign = kdb.VAlign.VAlignCenter
         if centred:
             text.halign = kdb.HAlign.HAlignCenter
@@ -100,7 +100,8 @@ class Picture:
         view = klay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
-        view.set_config("text-font", "0")
+        # The default bitmap font ignores a text's rotation, so a vector font is used.
+        view.set_config("text-font", "2")
         view.set_config("default-text-size", "2.5")
         view.active_cellview_index = view.show_layout(self.layout, False)
         view.clear_layers()
@@ -127,7 +128,8 @@ def macros(picture, cells, core, named):
         picture.box(layer, box)
         if named:
             label = name.replace("u_bank_", "").replace(".u_ram_", " ")
-            picture.text(label, box.center().x, box.center().y, centred=True)
+            # The macros are tall and abut in pairs, so names run up their long side.
+            picture.text(label, box.center().x, box.center().y, centred=True, upright=box.height() > box.width())
 
 
 def units(boxes_file, png_file, title):

@@ -72,3 +72,84 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
 eco: eco-synth eco-gds
+
+# Hand-off views of the ECO layout; views/eco1/ holds the committed abstract
+# and timing models, which sign-off holds equal to these.
+.PHONY: eco-views eco-update-views eco-checks eco-route-check eco-reset-sim eco-scan-sim eco-equiv eco-function
+
+eco-views:
+	$(MAKE) views BUILD=$(ECO_BUILD)
+
+eco-update-views:
+	mkdir -p views/$(ECO_NAME)
+	cp $(ECO_WORK)/views/ccp.lef $(ECO_WORK)/views/ccp_*.lib views/$(ECO_NAME)/
+
+# The project's checks of the ECO layout. Make is told that the ECO's final
+# files are up to date (-o), so that the base flow's rules never rebuild them
+# in the ECO's folder.
+ECO_CHECKS := $(ECO_WORK)/checks
+ECO_MAKE    = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/6_final.odb -o $(ECO_WORK)/6_final.def
+
+eco-route-check:
+	tclsh scripts/check_route.tcl $(ECO_REPORTS)/6_eco_metrics.json $(ECO_REPORTS)/6_eco_metrics.json signoff/pending
+
+# four-state reset and scan shift on the ECO netlist; the chains are those
+# that the 1.0 tree stage stitched
+eco-reset-sim:
+	$(MAKE) check-netlist CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS)
+	$(PYTHON_EXE) tests/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(ECO_CHECKS)/cells
+	@mkdir -p $(ECO_CHECKS)/reset
+	@failed=0; for run in ready stalled; do \
+	  options=; test $$run = ready || options="+stall +register_first"; \
+	  $(SIM_RUN) reset_tb $(SIM_NETLIST) $(ECO_CHECKS)/6_final.v $(ECO_CHECKS)/cells/*.v $(SIM_RAMS) tests/reset_tb.sv $$options \
+	    > $(ECO_CHECKS)/reset/$$run.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -v warning $(ECO_CHECKS)/reset/$$run.log; \
+	done; echo "eco-reset-sim: $$((2 - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+eco-scan-sim:
+	$(MAKE) scan-sim CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECKS=$(ECO_CHECKS)
+
+# Equivalence of the edit, made on the placed 1.0 netlist, to the patched RTL.
+# Sign-off's equiv and rtl checks prove the routed ECO netlist itself.
+eco-equiv: $(VARS)
+	@mkdir -p $(ECO_CHECKS)
+	$(ECO_ENV) NETLIST_FILE=$(ECO_CHECKS)/3_place_eco.v $(PNR_RUN) flow/eco1_placed.tcl > $(ECO_CHECKS)/placed_eco.log 2>&1 \
+	  || { tail -5 $(ECO_CHECKS)/placed_eco.log; exit 1; }
+	grep 'FLW-09' $(ECO_CHECKS)/placed_eco.log
+	. $(VARS) && $(EQUIV_RUN) $(ECO_CHECKS)/equiv $(ECO_CHECKS)/3_place_eco.v $(ECO_WORK)/synth/1_2_hints $(ECO_RTL)
+
+eco-checks:
+	@status=0; \
+	$(ECO_MAKE) -k check-floorplan CHECK_DEF=$(ECO_WORK)/6_final.def || status=1; \
+	$(ECO_MAKE) -k clock-report check-clock-layers check-vt-share check-derates || status=1; \
+	$(MAKE) -k eco-route-check eco-reset-sim eco-scan-sim || status=1; \
+	$(ECO_MAKE) -k model-check || status=1; \
+	$(MAKE) -k eco-equiv || status=1; \
+	echo "eco-checks: exit $$status"; exit $$status
+
+# sign-off's function checks on the patched copy
+eco-function: eco-src
+	signoff run signoff/ccp_eco1.toml --only design,bench,coverage,mutants --out build/signoff/eco1-function
+
+# The ECO's part of make signoff: resynthesis, the ECO stage to GDS, views,
+# the whole sign-off of the ECO configuration and the project's checks.
+.PHONY: eco-signoff eco-ci eco-frozen
+
+eco-signoff:
+	@status=0; \
+	$(MAKE) eco-synth eco-gds || status=1; \
+	$(MAKE) eco-views || status=1; \
+	signoff run signoff/ccp_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	echo "make eco-signoff: exit $$status"; exit $$status
+
+# sign-off's frozen check alone: the ECO layout against the 1.0 layout
+eco-frozen:
+	signoff run signoff/ccp_eco1.toml --only frozen --out build/signoff/eco1-frozen
+
+# CI's part: function on the patched copy, the ECO stage on the routed 1.0
+# database, its router and slack check, the frozen layers and the
+# equivalence proof of the edit
+eco-ci: eco-function
+	$(MAKE) eco-synth eco-final
+	$(MAKE) eco-route-check eco-frozen eco-equiv

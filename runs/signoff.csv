@@ -14,3 +14,18 @@ ccp,setup_slack_ns,0.02115
 ccp,synth_cells,57978
 ccp,timed_endpoints,100873
 ccp,wire_length_um,766105
+ccp-eco1,bench_latency_cycles,34
+ccp-eco1,bench_pair32_cycles,512
+ccp-eco1,cell_area_um2,13426.6
+ccp-eco1,core_area_um2,43860.9
+ccp-eco1,die_area_um2,45696.6
+ccp-eco1,excepted_endpoints,364
+ccp-eco1,exceptions,9
+ccp-eco1,hold_slack_ns,0.01178
+ccp-eco1,max_delays_ns,10.6896
+ccp-eco1,period_ns,0.6896
+ccp-eco1,power_mw,161.007
+ccp-eco1,setup_slack_ns,0.020188
+ccp-eco1,synth_cells,58067
+ccp-eco1,timed_endpoints,100873
+ccp-eco1,wire_length_um,766240

@@ -15,6 +15,31 @@ and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
 defined there and are not repeated here.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only ECO of release 1.0 with one change of function:
+an accepted START with mode 3, or with a width or height code of 5 to 7, now
+also sets RESERVED_CMD (STATUS bit 17). The start itself is carried out as in
+1.0, so predictions, latency and throughput are unchanged, and software that
+reads STATUS sees the bit for such starts as well as for opcode 11. The
+*Meissa-CCP interface* marks the change in its sections Register port and
+Commands.
+
+For the top-level owner nothing else changes. The outline, pins, cells and
+their places, the clock tree and the supply layers are those of 1.0, which
+sign-off's frozen check holds, so the abstract of 1.1 (``views/eco1/ccp.lef``)
+is the same file as that of 1.0. Only wires and vias on M1 to M6 differ, on
+the 21 nets that the ECO touched. The timing models of 1.1 are in
+``views/eco1/`` and differ from those of 1.0 by at most 0.25 ps in any table
+entry, so a top closed on the 1.0 models needs no rework. ``make signoff``
+builds both releases, and ``make eco-views`` writes the views of 1.1 into
+``build/ccp_eco1/views``.
+
+The ECO uses eight spare gates, listed in section Spare cells. The GDS,
+netlist, parasitics and DEF of 1.1 come from ``build/ccp_eco1``.
+
+
 Views
 -----
 
@@ -445,6 +470,44 @@ final DEF gives every position.
    * - SDFHx1, SDFHx2, SDFHx4
      - 50, 15, 1
      - 1
+
+Release 1.1 takes eight of the gates. The gates of the change stand in
+group 14, the group nearest the command register, and its last gate in group
+21, the group nearest both group 14 and the buffer that the change drives.
+
+.. list-table:: Spare cells used by release 1.1
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Cell
+     - Type
+     - Function
+   * - ``spare_14_5``
+     - NOR2x1
+     - mode 3
+   * - ``spare_14_7``
+     - AOI22x1
+     - width code 5 to 7
+   * - ``spare_14_8``
+     - OAI22x1
+     - height code 5 to 7
+   * - ``spare_14_6``
+     - NOR2x1
+     - neither mode 3 nor a wide code
+   * - ``spare_14_3``
+     - NAND2x1
+     - joined with opcode bit 63
+   * - ``spare_14_0``, ``spare_14_1``
+     - INVx2
+     - inversions for the last gate
+   * - ``spare_21_7``
+     - AOI22x1
+     - the new set term of RESERVED_CMD, with opcode bit 62
+
+Group 14 stands at (171.9, 51.7) um and group 21 at (171.6, 71.7) um. After
+1.1 the block keeps 130 INVx2, 131 NAND2x1, 130 NOR2x1, 64 AOI22x1, 65
+OAI22x1, 66 BUFx4, 66 XOR2x1 and all 66 spare flops free. Group 14 has a
+BUFx4, a NAND2x1 and an XOR2x1 left.
 
 The gates and tie cells (726) are marked dont_touch. The spare flops are
 not, because the tree builder stops on a dont_touch sink, so they sit on the

@@ -42,3 +42,8 @@ clock-2c,final,23.1,0.0,12.1,31,0,31225,clock-2.rst
 ci-dry-7,final,23.1,0.0,12.1,31,0,31225,ci-dry-2.rst
 release-1.0,final,23.1,0.0,12.1,31,0,31225,release-1.0.rst
 record-2,signoff,21.2,0.0,11.8,31,0,31225,release-1.0.rst
+record-3,signoff,21.2,0.0,11.8,31,0,31225,record-3.rst
+eco1-1,eco final,0.5,0.0,12.1,,0,31225,eco1.rst
+eco1-2,eco final,23.1,0.0,12.1,,0,31225,eco1.rst
+eco1-sign,signoff,20.2,0.0,11.8,,0,31225,eco1.rst
+ci-dry-8,eco final,23.1,0.0,12.1,31,0,31225,eco1.rst

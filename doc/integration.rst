@@ -650,6 +650,9 @@ and said SIGNOFF PASS, and its clock report gave the figures below.
        12.1 ps after their mean
 
 These are the rows of ``signoff/pending`` that stay open on release-1.0.
+They stand on release 1.1 alike: its ECO routes only its own nets and keeps
+the global routes of 1.0, and its timing models miss the model check on the
+same port groups and arcs (run eco1).
 
 .. list-table::
    :header-rows: 1

@@ -789,6 +789,12 @@ database, with incremental global routing and detailed routing of the changed
 nets. The base layers stay as they are. A spare flop is taken off its chain by
 joining its neighbors on the chain, and its D pin is taken off the tie net.
 
+Release 1.1: the change of the section Commands takes seven gates of group 14
+and the AOI22 of group 21. It reads the command register's outputs, and its
+last gate drives the buffer that carried opcode 11 to the reserved-command
+flop, so the flop and its hold and reset terms are those of 1.0. No spare flop
+is used.
+
 Floorplan
 ~~~~~~~~~
 

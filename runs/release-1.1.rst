@@ -125,3 +125,13 @@ edit on it for 1.1) passed. The model check failed on both, as
 
 so ``make eco-checks``, ``make eco-signoff`` and ``make signoff`` ended with
 exit status 1. No other own check failed.
+
+CI
+--
+
+``.ci/run`` from a clean clone of a3ffd4e with an empty ``HOME`` (run
+ci-dry-9) passed in 16 minutes: function checks of 1.0, the flow through the
+routed ECO, the early sign-off, the project's checks, and for release 1.1
+the function checks of the patched copy, the ECO stage, its route check
+(0 violations), sign-off's frozen check (13 of 13) and the proof of the
+edit. The later commits change documents only.

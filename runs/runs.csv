@@ -48,3 +48,4 @@ eco1-2,eco final,23.1,0.0,12.1,,0,31225,eco1.rst
 eco1-sign,signoff,20.2,0.0,11.8,,0,31225,eco1.rst
 ci-dry-8,eco final,23.1,0.0,12.1,31,0,31225,eco1.rst
 release-1.1,signoff,20.2,0.0,11.8,31,0,31225,release-1.1.rst
+ci-dry-9,eco final,23.1,0.0,12.1,31,0,31225,release-1.1.rst

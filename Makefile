@@ -291,15 +291,13 @@ function:
 # routing, the early sign-off on the placed layout and the project's checks.
 # The scan shift runs on the final netlist, whose chains the tree stage
 # stitched anew. The equivalence check takes the placed netlist, because the
-# proof of a routed one was still open after 40 minutes. Release 1.1 follows
-# (eco/eco1.mk): its function on the patched copy and its ECO stage.
+# proof of a routed one was still open after 40 minutes.
 ci: function
 	$(MAKE) final
 	$(MAKE) check-floorplan early route-check check-derates check-vt-share
 	$(MAKE) reset-sim
 	$(MAKE) scan-sim CHECK_ODB=$(RESULTS)/6_final.odb
 	$(MAKE) equiv CHECK_ODB=$(RESULTS)/3_place.odb
-	$(MAKE) eco-ci
 
 .PHONY: route-check function ci coverage signoff
 
@@ -315,8 +313,7 @@ coverage:
 # routed netlist it ends without an answer where the tree copied clock gates.
 # Sign-off runs on 4 cores, since it holds about 36 GB at this size. A
 # release run adds SIGNOFF_FLAGS=--release; sign-off takes --record only in a
-# run without the release bars. Release 1.1, the ECO on this layout, is built
-# and signed off last (eco-signoff).
+# run without the release bars.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 signoff: final gds image
@@ -329,8 +326,4 @@ signoff: final gds image
 	$(MAKE) -k scan-sim CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) -k model-check || status=1; \
 	$(MAKE) -k equiv CHECK_ODB=$(RESULTS)/3_place.odb || status=1; \
-	$(MAKE) -k eco-signoff || status=1; \
 	echo "make signoff: exit $$status"; exit $$status
-
-# Release 1.1: the ECO on the 1.0 layout
-include eco/eco1.mk

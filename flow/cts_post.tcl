@@ -11,13 +11,14 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] sram_clock.tcl]
 set ::ccp::wires placement
 
-# SRAM clock pins on the register tree
-# Each pin is driven by a BUFx12f beside it, because its 25 fF load behind a
-# long wire breaks the 60 ps clock slew limit, and that buffer by another at
-# the tap, so that the tree's nets keep their load; the wire between them can
-# be long where the tree has no early net near the macro. Taking a tap changes
-# its net a little for the other macros, so every macro is tuned twice more
-# once all are hung.
+# SRAM clock gates on the register tree
+# Each macro's gate stands beside its pin and drives it through a BUFx12f,
+# because the pin's 25 fF behind the gate breaks the 60 ps clock slew limit.
+# The gate is fed by a buffer at a tap of the register tree, so that the
+# tree's nets keep their load; the wire from the tap to the gate can be long
+# where the tree has no early net near the macro. Taking a tap changes its net
+# a little for the other macros, so every macro is tuned twice more once all
+# are hung.
 set lead 35.0
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set tap_master $driver_master
@@ -25,18 +26,23 @@ set macro_registers {}
 foreach name $::ccp_sram_clock_pins {
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
+  set gate [$block findInst [dict get $::ccp_sram_clock_gates $name]]
   lassign [$pin getAvgXY] - x y
   set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
   set driver [odb::dbInst_create $block $driver_master ${name}_sram_clock_buffer]
   set tap [odb::dbInst_create $block $tap_master ${name}_sram_clock_tap]
+  set gated [$pin getNet]
+  $gated setDoNotTouch 0
+  $pin disconnect
   set net [odb::dbNet_create $block ${name}_sram_clock]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   $pin connect $net
+  [$driver findITerm A] connect $gated
   set net [odb::dbNet_create $block ${name}_sram_clock_feed]
   $net setSigType CLOCK
   [$tap findITerm Y] connect $net
-  [$driver findITerm A] connect $net
+  [$gate findITerm CLK] connect $net
   $driver setLocation [expr {$x + $side * 3 * $dbu}] $y
   $driver setPlacementStatus PLACED
   dict set macro_registers $name [ccp::macro_registers $block $name]

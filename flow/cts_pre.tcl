@@ -28,16 +28,32 @@ if {$strip_group ne "NULL"} {
   odb::dbRegion_destroy $strip_region
 }
 
-# SRAM clock pins off the net
-# The tree builder would give the macros a tree of their own, clocked well
-# before the registers. cts_post.tcl hangs each pin on the register tree again,
-# 30 to 40 ps ahead of the registers that the macro talks to.
+# SRAM clock gates off the net
+# Each macro's clock pin is driven by a clock gate of its own. The tree
+# builder would give those gates a tree of their own, clocked well before the
+# registers, so each gate's clock pin is taken off the net here. cts_post.tcl
+# hangs each gate on the register tree again, so that its macro's pin sees the
+# clock 30 to 40 ps ahead of the registers that the macro talks to.
 set ::ccp_sram_clock_pins {}
+set ::ccp_sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 964 "[$inst getName]: its clock pin is not driven by a clock gate"
+  }
   lappend ::ccp_sram_clock_pins [$inst getName]
-  $pin disconnect
+  dict set ::ccp_sram_clock_gates [$inst getName] [$gate getName]
+  [$gate findITerm CLK] disconnect
+
+  # Off the clock, the gate's output would count as a data net and get
+  # repair buffers before cts_post.tcl adds the pin's driver, so the gate
+  # moves beside the pin now and its net is held until then.
+  [[$inst findITerm clk] getNet] setDoNotTouch 1
+  lassign [[$inst findITerm clk] getAvgXY] - x y
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $gate setLocation [expr {$x + $side * 6 * $dbu}] $y
+  $gate setPlacementStatus PLACED
 }
 
 # Clock gate copies near their registers
@@ -79,6 +95,7 @@ set copies 0
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
   if {![string match ICG* [$master getName]]} continue
+  if {[[$gate findITerm CLK] getNet] eq "NULL"} continue
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach pin [$output getITerms] {
@@ -109,7 +126,7 @@ foreach gate [$block getInsts] {
   }
   ccp::place_at_center $gate [lindex $groups 0] $dbu
 }
-utl::info FLW 960 "SRAM clock pins taken off the net: [llength $::ccp_sram_clock_pins]; clock gates copied: $gates, into $copies more"
+utl::info FLW 960 "SRAM clock gates taken off the net: [llength $::ccp_sram_clock_pins]; clock gates copied: $gates, into $copies more"
 detailed_placement
 
 # The enables and test enables of the copies reach further now.

@@ -11,6 +11,12 @@ proc ccp::mean_late {pins} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins {ccp::late $pin}]] / [llength $pins]}
 }
 
+# The clock gate of a macro, ahead of the buffer that drives its pin.
+proc ccp::sram_gate {block name} {
+  set driver [$block findInst ${name}_sram_clock_buffer]
+  [[[$driver findITerm A] getNet] getFirstOutput] getInst
+}
+
 # Inputs of the buffers of the ungated tree: net, arrival and place of each.
 proc ccp::taps {block} {
   set taps {}
@@ -29,7 +35,7 @@ proc ccp::taps {block} {
   return $taps
 }
 
-# The tap whose arrival, plus the two buffers and the wire between them,
+# The tap whose arrival, plus the gate, the two buffers and the wire,
 # comes nearest the target, preferring near ones. The delay grows by about
 # 0.6 ps for each um of wire.
 proc ccp::pick_tap {taps target x y dbu intercept tried} {
@@ -91,7 +97,7 @@ proc ccp::tune_macro {block name registers lead dbu} {
   lassign [[[$block findInst $name] findITerm clk] getAvgXY] - x y
   set target [expr {[ccp::mean_late $registers] - $lead}]
   set taps [ccp::taps $block]
-  set intercept 60.0
+  set intercept 75.0
   set best {}
   set tried {}
   set current [[$buffer findITerm A] getNet]
@@ -154,10 +160,11 @@ proc ccp::with_wires {script} {
 # by its best tap is delayed by a weaker tap buffer: the sizes below add 1 to
 # 15 ps on these wires. Each is timed on the wires as they stand, since every
 # one is narrower than the full-size buffer and keeps its place. The size
-# nearest the target is kept, with the slew at the driver's input under 48 ps.
+# nearest the target is kept, with the slew at the gate's clock pin under
+# 48 ps.
 proc ccp::size_tap {block name target} {
   set buffer [$block findInst ${name}_sram_clock_tap]
-  set input [get_pins ${name}_sram_clock_buffer/A]
+  set input [get_pins [[ccp::sram_gate $block $name] getName]/CLK]
   set arrival [ccp::late $name/clk]
   if {$arrival >= $target - 1.0} {
     return

@@ -1,5 +1,6 @@
 // One 256 x 160 buffer bank: a 256x128 and a 256x32 macro on one address,
-// with the read data registered beside the macros
+// with the read data registered beside the macros. Each macro's clock has a
+// gate of its own, which passes only the edges of the bank's accesses.
 module ccp_sram_bank (
   input  logic         clk,
   input  logic         reset,
@@ -14,9 +15,29 @@ module ccp_sram_bank (
   logic [159:0] macro_data;
   logic         read_last;
   logic         capture_clk;
+  logic         wide_clk;
+  logic         narrow_clk;
+
+  // Macro clock gates
+  // The enable is the access itself, not a registered copy, so the gate
+  // passes the very edge that takes ce_in. Unlike the register gates, these
+  // do not open in reset: a macro holds nothing that reset sets.
+  ccp_clock_gate u_wide_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (wide_clk)
+  );
+
+  ccp_clock_gate u_narrow_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (narrow_clk)
+  );
 
   fakeram_256x128 u_ram_wide (
-    .clk     (clk),
+    .clk     (wide_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
@@ -25,7 +46,7 @@ module ccp_sram_bank (
   );
 
   fakeram7_256x32 u_ram_narrow (
-    .clk     (clk),
+    .clk     (narrow_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

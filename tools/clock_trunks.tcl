@@ -3,6 +3,20 @@
 # so every clock net that drives clock buffers alone also gets laypnr's own
 # per-net layer rule, which both routers keep to but for pin access.
 
+# A clock gate whose output drives clock buffers alone, as each SRAM gate
+# does, stands in the trunk like a buffer.
+proc ::ccp_buffers_only {net} {
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[[$pin getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  expr {$loads > 0 && [llength [$net getBTerms]] == 0}
+}
+
 set block [ord::get_db_block]
 set trunks {}
 foreach port {clk reg_clk} {
@@ -17,8 +31,11 @@ foreach port {clk reg_clk} {
       if {[regexp {^(BUF|INV|CKINV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-        set trunk 0
+        set gated [[$inst findITerm GCLK] getNet]
+        lappend nets $gated
+        if {![::ccp_buffers_only $gated]} {
+          set trunk 0
+        }
       } else {
         set trunk 0
       }

@@ -109,7 +109,8 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts
 # global and detailed routing
 $(KEYS)/route: $(VARS) $(RESULTS)/4_cts.odb FORCE
 	@$(KEY) route $@ $(VARS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route_layers.tcl \
-	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl $(CLOCK_TRUNK_HOOK) $(WIRE_ESTIMATE_HOOK)
+	  flow/route_pre.tcl flow/global_route_post.tcl flow/sram_clock.tcl flow/vt_recovery.tcl \
+	  $(CLOCK_TRUNK_HOOK) $(WIRE_ESTIMATE_HOOK)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route
 	$(FLOW) do-route

@@ -46,3 +46,6 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Vt recovery once the last repair has left the margin in place
+source [file join [file dirname [info script]] vt_recovery.tcl]

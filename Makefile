@@ -276,6 +276,54 @@ reset-sim:
 	  grep -v warning $(CHECKS)/reset/$$run.log; \
 	done; echo "reset-sim: $$((2 - failed)) passed, $$failed failed"; test $$failed -eq 0
 
+# Clock gate activity in the workload and back-pressure runs: each gate that
+# ACTIVITY_GATES names (patterns with * and ?) opens in every cycle that
+# accesses its macro or changes one of its registers, and in at most a margin
+# of other cycles (none for an SRAM gate, the reset cycles and 16 for a
+# register gate). clock-activity runs the netlist of ACTIVITY_ODB, or
+# ACTIVITY_NETLIST; clock-activity-rtl runs the RTL on the SRAM gates and
+# writes each gate's enable share and each bank's access share to
+# build/checks/activity/rtl_duty.txt.
+ACTIVITY_ODB     ?= $(RESULTS)/6_final.odb
+ACTIVITY_NETLIST ?=
+ACTIVITY_GATES   ?= *.u_wide_gate.u_icg* *.u_narrow_gate.u_icg*
+ACTIVITY_RUNS    := workload backpressure
+ACTIVITY          = $(CHECKS)/activity
+ACTIVITY_NET      = $(or $(ACTIVITY_NETLIST),$(CHECKS)/$(basename $(notdir $(ACTIVITY_ODB))).v)
+ACTIVITY_OUT     ?= $(ACTIVITY)/$(basename $(notdir $(ACTIVITY_NET)))
+BENCH_TB          = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+.PHONY: clock-activity clock-activity-rtl
+
+# the bench runs, with the monitor of folder $(1) and the design files $(2)
+define activity_runs
+	@for run in $(ACTIVITY_RUNS); do \
+	  plusargs=$$($(PYTHON_EXE) tests/clock_activity.py plusargs design.json $$run) || exit 1; \
+	  echo "$@: run $$plusargs"; start=$$(date +%s%N); \
+	  $(SIM_RUN) ccp_tb --top clock_activity $(2) $(BENCH_TB) tests/clock_activity.sv $(1)/clock_activity.sv \
+	    $$plusargs > $(1)/$$run.log 2>&1; \
+	  echo "$$? $$((($$(date +%s%N) - start) / 1000000))" > $(1)/$$run.status; \
+	done
+endef
+
+clock-activity:
+ifeq ($(ACTIVITY_NETLIST),)
+	@test -f $(ACTIVITY_ODB) || { echo "FAIL clock-activity: no layout $(ACTIVITY_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory check-netlist CHECK_ODB=$(ACTIVITY_ODB)
+endif
+	@test -f $(ACTIVITY_NET) || { echo "FAIL clock-activity: no netlist $(ACTIVITY_NET)"; exit 1; }
+	$(PYTHON_EXE) tests/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(CHECKS)/cells
+	$(PYTHON_EXE) tests/clock_activity.py monitor $(ACTIVITY_NET) $(ACTIVITY_OUT)/clock_activity.sv \
+	  --gates $(foreach pattern,$(ACTIVITY_GATES),'$(pattern)')
+	$(call activity_runs,$(ACTIVITY_OUT),$(SIM_NETLIST) $(ACTIVITY_NET) $(CHECKS)/cells/*.v $(SIM_RAMS))
+	$(PYTHON_EXE) tests/clock_activity.py report $(ACTIVITY_OUT) $(ACTIVITY_RUNS)
+
+clock-activity-rtl:
+	@test -f $(RESULTS)/1_2_yosys.v || { echo "FAIL clock-activity-rtl: no synthesized netlist to find the gates in"; exit 1; }
+	$(PYTHON_EXE) tests/clock_activity.py monitor $(RESULTS)/1_2_yosys.v $(ACTIVITY)/rtl/clock_activity.sv --rtl \
+	  --gates $(foreach pattern,$(ACTIVITY_GATES),'$(pattern)')
+	$(call activity_runs,$(ACTIVITY)/rtl,$(SIM_BENCH) $(BENCH_RTL) sim/ICGx1_ASAP7_75t_L.v $(SIM_RAMS) tests/clock_activity_duty.sv)
+	$(PYTHON_EXE) tests/clock_activity.py report $(ACTIVITY)/rtl $(ACTIVITY_RUNS) --duty $(ACTIVITY)/rtl_duty.txt
+
 # equivalence of the layout netlist to the RTL, scan held off
 equiv: check-netlist $(VARS)
 	. $(VARS) && $(EQUIV_RUN) $(CHECKS)/equiv $(CHECK_NET) $(RESULTS)/1_2_hints $(RTL_FILES)

@@ -29,17 +29,35 @@ module ccp_ipf
   output logic            out_last
 );
 
-  // reference store
+  // Reference store. Each slot's gates take their clock from a gate of the slot, which opens only
+  // when the slot is written (or in reset), so their own clock pins stay still between writes.
   logic [1:0][3:0][159:0] top_store;
   logic [1:0][63:0][9:0]  left_store;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic top_slot_clk;
+    logic left_slot_clk;
+
+    ccp_clock_gate u_top_slot_gate (
+      .clk        (clk),
+      .enable     ((ref_top_we & (ref_slot == 1'(slot))) | core_reset),
+      .test_enable(scan_en),
+      .gated_clk  (top_slot_clk)
+    );
+
+    ccp_clock_gate u_left_slot_gate (
+      .clk        (clk),
+      .enable     ((ref_left_we & (ref_slot == 1'(slot))) | core_reset),
+      .test_enable(scan_en),
+      .gated_clk  (left_slot_clk)
+    );
+
     for (genvar group = 0; group < 4; group++) begin : g_top
       logic         top_clk;
       logic [159:0] stored;
 
       ccp_clock_gate u_top_gate (
-        .clk        (clk),
+        .clk        (top_slot_clk),
         .enable     ((ref_top_we & (ref_slot == 1'(slot)) & (ref_top_group == 2'(group))) | core_reset),
         .test_enable(scan_en),
         .gated_clk  (top_clk)
@@ -57,7 +75,7 @@ module ccp_ipf
       logic [9:0] stored;
 
       ccp_clock_gate u_left_gate (
-        .clk        (clk),
+        .clk        (left_slot_clk),
         .enable     ((ref_left_we & (ref_slot == 1'(slot)) & (ref_left_row == 6'(row))) | core_reset),
         .test_enable(scan_en),
         .gated_clk  (left_clk)

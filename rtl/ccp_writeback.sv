@@ -627,17 +627,28 @@ module ccp_writeback
     chroma_store_write_sample <= chroma_head_data[79:70];
   end
 
-  // left-column store; its contents are kept through a core reset, so its gates leave the reset out
+  // Left-column store; its contents are kept through a core reset, so its gates leave the reset out.
+  // Each set's row gates take their clock from a gate of the set, which opens only when a row of
+  // the set is written, so the row gates' own clock pins stay still between writes.
   logic [9:0] luma_store [2][128];
   logic [9:0] chroma_store [2][2][64];
 
   for (genvar set = 0; set < 2; set++) begin : g_luma_set
+    logic set_clk;
+
+    ccp_clock_gate u_set_gate (
+      .clk        (clk),
+      .enable     (luma_store_write & (luma_store_write_set == set)),
+      .test_enable(scan_en),
+      .gated_clk  (set_clk)
+    );
+
     for (genvar row = 0; row < 128; row++) begin : g_row
       logic       row_clk;
       logic [9:0] sample;
 
       ccp_clock_gate u_gate (
-        .clk        (clk),
+        .clk        (set_clk),
         .enable     (luma_store_write & (luma_store_write_set == set) & (luma_store_write_row == row)),
         .test_enable(scan_en),
         .gated_clk  (row_clk)
@@ -653,12 +664,21 @@ module ccp_writeback
 
   for (genvar comp = 0; comp < 2; comp++) begin : g_chroma_comp
     for (genvar set = 0; set < 2; set++) begin : g_chroma_set
+      logic set_clk;
+
+      ccp_clock_gate u_set_gate (
+        .clk        (clk),
+        .enable     (chroma_store_write & (chroma_store_write_comp == comp) & (chroma_store_write_set == set)),
+        .test_enable(scan_en),
+        .gated_clk  (set_clk)
+      );
+
       for (genvar row = 0; row < 64; row++) begin : g_row
         logic       row_clk;
         logic [9:0] sample;
 
         ccp_clock_gate u_gate (
-          .clk        (clk),
+          .clk        (set_clk),
           .enable     (chroma_store_write & (chroma_store_write_comp == comp) & (chroma_store_write_set == set) & (chroma_store_write_row == row)),
           .test_enable(scan_en),
           .gated_clk  (row_clk)
@@ -692,19 +712,40 @@ module ccp_writeback
     end
   end
 
+  // The row groups load only on a store read, a few times a start, so each has its own gate
+  // rather than a hold mux on a clock that runs in every cycle.
+  logic luma_read_clk;
+  logic chroma_read_clk;
+
+  ccp_clock_gate u_luma_read_gate (
+    .clk        (clk),
+    .enable     (store_luma_read),
+    .test_enable(scan_en),
+    .gated_clk  (luma_read_clk)
+  );
+
+  ccp_clock_gate u_chroma_read_gate (
+    .clk        (clk),
+    .enable     (store_chroma_read),
+    .test_enable(scan_en),
+    .gated_clk  (chroma_read_clk)
+  );
+
+  always_ff @(posedge luma_read_clk) begin
+    luma_read_pair <= store_luma_pair[2:0];
+    for (int i = 0; i < 8; i++) begin
+      luma_read_group[i] <= {luma_store[store_luma_set][{store_luma_pair[5:3], 3'(i), 1'b1}], luma_store[store_luma_set][{store_luma_pair[5:3], 3'(i), 1'b0}]};
+    end
+  end
+
+  always_ff @(posedge chroma_read_clk) begin
+    chroma_read_row <= store_chroma_row[3:0];
+    for (int i = 0; i < 16; i++) begin
+      chroma_read_group[i] <= chroma_store[store_chroma_comp][store_chroma_set][{store_chroma_row[5:4], 4'(i)}];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (store_luma_read) begin
-      luma_read_pair <= store_luma_pair[2:0];
-      for (int i = 0; i < 8; i++) begin
-        luma_read_group[i] <= {luma_store[store_luma_set][{store_luma_pair[5:3], 3'(i), 1'b1}], luma_store[store_luma_set][{store_luma_pair[5:3], 3'(i), 1'b0}]};
-      end
-    end
-    if (store_chroma_read) begin
-      chroma_read_row <= store_chroma_row[3:0];
-      for (int i = 0; i < 16; i++) begin
-        chroma_read_group[i] <= chroma_store[store_chroma_comp][store_chroma_set][{store_chroma_row[5:4], 4'(i)}];
-      end
-    end
     if (luma_read_pending) begin
       store_luma_data <= luma_read_group[luma_read_pair];
     end

@@ -8,3 +8,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 if {[info exists ::env(ROUTED_ECO_TCL)]} {
   source $::env(ROUTED_ECO_TCL)
 }
+
+# SRAM leads trimmed after the last repair
+source [file join [file dirname [info script]] sram_trim.tcl]

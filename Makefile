@@ -279,15 +279,19 @@ reset-sim:
 
 # Clock gate activity in the workload and back-pressure runs: each gate that
 # ACTIVITY_GATES names (patterns with * and ?) opens in every cycle that
-# accesses its macro or changes one of its registers, and in at most a margin
-# of other cycles (none for an SRAM gate, the reset cycles and 16 for a
-# register gate). clock-activity runs the netlist of ACTIVITY_ODB, or
-# ACTIVITY_NETLIST; clock-activity-rtl runs the RTL on the SRAM gates and
-# writes each gate's enable share and each bank's access share to
+# accesses its macro, changes one of its registers or enables one of the
+# gates it clocks, and in at most a margin of other cycles (none for an SRAM
+# gate, the reset cycles and 16 for the others). The default takes the 20
+# SRAM gates, the set gates of the left-column store and the filter's slot
+# gates, which clock other gates, and the two store-read gates.
+# clock-activity runs the netlist of ACTIVITY_ODB, or ACTIVITY_NETLIST;
+# clock-activity-rtl runs the RTL on all but the register gates and writes
+# each gate's enable share and each bank's access share to
 # build/checks/activity/rtl_duty.txt.
 ACTIVITY_ODB     ?= $(RESULTS)/6_final.odb
 ACTIVITY_NETLIST ?=
-ACTIVITY_GATES   ?= *.u_wide_gate.u_icg* *.u_narrow_gate.u_icg*
+ACTIVITY_GATES   ?= *.u_wide_gate.u_icg* *.u_narrow_gate.u_icg* *.u_set_gate.u_icg* *.u_top_slot_gate.u_icg* \
+                    *.u_left_slot_gate.u_icg* *.u_luma_read_gate.u_icg* *.u_chroma_read_gate.u_icg*
 ACTIVITY_RUNS    := workload backpressure
 ACTIVITY          = $(CHECKS)/activity
 ACTIVITY_NET      = $(or $(ACTIVITY_NETLIST),$(CHECKS)/$(basename $(notdir $(ACTIVITY_ODB))).v)

@@ -12,7 +12,10 @@ import sys
 # opening without an access is a fault. A register gate opens in every reset
 # cycle, and may also open for a load that writes the value a register
 # already holds, which the monitor cannot tell from a useless opening; it
-# gets the reset cycles plus this many.
+# gets the reset cycles plus this many. A gate over other gates is needed in
+# the cycles in which one of them takes a high enable at the edge. It gets
+# the register margin too, because its own enable may hold the reset where
+# its lower gates' enables do not.
 REGISTER_EXTRA = 16
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -64,8 +67,8 @@ def glob_regex(patterns):
 
 
 def trace_gate(name, cells, loads):
-    """Macros and flops that the gate's output reaches through buffers."""
-    macros, flops, problems = [], [], []
+    """Macros, flops and clock gates that the gate's output reaches through buffers."""
+    macros, flops, gates, problems = [], [], [], []
     seen = set()
     pending = [(cells[name][1].get("GCLK"), False)]
     while pending:
@@ -82,8 +85,8 @@ def trace_gate(name, cells, loads):
                 pending.append((pins.get("Y"), inverted))
             elif INVERTER.match(cell) and pin == "A":
                 pending.append((pins.get("Y"), not inverted))
-            elif CLOCK_GATE.match(cell) and pin == "CLK":
-                problems.append(f"another clock gate {load} behind it")
+            elif CLOCK_GATE.match(cell) and pin == "CLK" and not inverted:
+                gates.append(load)
             elif RISING_FLOP.match(cell) and pin == "CLK" and not inverted:
                 output = next((p for p in FLOP_OUTPUTS if p in pins), None)
                 if output is None:
@@ -92,13 +95,25 @@ def trace_gate(name, cells, loads):
                     flops.append((load, output))
             elif "clk" in pins and "ce_in" in pins and pin == "clk" and not inverted:
                 macros.append(load)
-            elif RISING_FLOP.match(cell) or OTHER_STORAGE.match(cell) or "ce_in" in pins:
+            elif RISING_FLOP.match(cell) or OTHER_STORAGE.match(cell) or "ce_in" in pins or \
+                    (CLOCK_GATE.match(cell) and pin == "CLK"):
                 problems.append(f"{load} ({cell}) is clocked on the falling edge or is a latch")
             else:
                 problems.append(f"{load} ({cell}) pin {pin} is not a clock load")
-    if not macros and not flops:
-        problems.append("reaches no macro and no flop")
-    return sorted(macros), sorted(flops), problems
+    if not macros and not flops and not gates:
+        problems.append("reaches no macro, flop or clock gate")
+    return sorted(macros), sorted(flops), sorted(gates), problems
+
+
+def trace_lower_gates(gates, cells, loads):
+    """Problems of the gates below an upper gate, each of which must clock macros or flops alone."""
+    problems = []
+    for gate in gates:
+        _, _, below, gate_problems = trace_gate(gate, cells, loads)
+        if below:
+            gate_problems.append(f"clocks {len(below)} further clock gates")
+        problems += [f"lower gate {gate}: {problem}" for problem in gate_problems]
+    return problems
 
 
 def reference(name, pin, rtl):
@@ -131,12 +146,17 @@ def monitor(args):
     failed = False
     for index, (name, copies) in enumerate(sorted(groups.items())):
         copies.sort(key=lambda copy: (copy != name, copy))
-        macros, flops, problems = [], [], []
+        macros, flops, lower, problems = [], [], [], []
         for copy in copies:
-            copy_macros, copy_flops, copy_problems = trace_gate(copy, cells, loads)
+            copy_macros, copy_flops, copy_lower, copy_problems = trace_gate(copy, cells, loads)
             macros += copy_macros
             flops += copy_flops
+            lower += copy_lower
             problems += copy_problems
+        if lower and (macros or flops):
+            problems.append(f"drives {len(lower)} clock gates beside {len(macros)} macros and {len(flops)} flops")
+        lower = sorted(set(lower))
+        problems += trace_lower_gates(lower, cells, loads)
         if args.rtl and flops and not problems:
             # The RTL names of a netlist's flops do not always select a
             # register bit (packed arrays are flattened), so register gates
@@ -149,9 +169,13 @@ def monitor(args):
                 print(f"FAIL clock-activity: {name}: {problem}")
             continue
 
-        kind = "sram" if macros else "register"
-        table.append({"gate": name, "kind": kind, "copies": len(copies), "macros": macros, "registers": len(flops)})
+        # An upper gate is needed where a lower gate opens, so the lower
+        # gates' enables take the place of a macro's access.
+        kind = "sram" if macros else "upper" if lower else "register"
+        table.append({"gate": name, "kind": kind, "copies": len(copies), "macros": macros, "registers": len(flops),
+                      "lower_gates": len(lower)})
         accesses = [reference(macro, "ce_in", args.rtl) for macro in macros]
+        accesses += [reference(gate, pin, args.rtl) for gate in lower for pin in ("ENA", "SE")]
         states = [reference(flop, output, args.rtl) for flop, output in flops]
         gated = [reference(copy, "GCLK", args.rtl) for copy in copies]
         lines += [
@@ -180,7 +204,8 @@ def monitor(args):
     args.output.with_suffix(".json").write_text(json.dumps(table, indent=1) + "\n")
     kinds = collections.Counter(gate["kind"] for gate in table)
     print(f"clock-activity: {len(table)} gates with {sum(gate['copies'] for gate in table)} cells "
-          f"from {args.netlist.name}: {kinds['sram']} SRAM gates, {kinds['register']} register gates")
+          f"from {args.netlist.name}: {kinds['sram']} SRAM gates, {kinds['register']} register gates, "
+          f"{kinds['upper']} gates over {sum(gate['lower_gates'] for gate in table)} other gates")
 
 
 def plusargs(args):
@@ -249,7 +274,7 @@ def report(args):
                     failures.append(f"run {run}: no counts for {name}")
                 continue
             margin = 0 if gate["kind"] == "sram" else count["reset"] + REGISTER_EXTRA
-            rows.append((run, name, f"{gate['kind']} {gate['copies']}", count, margin))
+            faults = len(failures)
             if count["cycles"] == 0:
                 failures.append(f"{run} {name}: no clock edge reached the gate")
             if count["missed"]:
@@ -260,15 +285,17 @@ def report(args):
                 failures.append(f"{run} {name}: its copies disagreed in {count['split']} cycles")
             if count["late_unknown"]:
                 failures.append(f"{run} {name}: unknown in {count['late_unknown']} cycles after reset")
+            verdict = "pass" if len(failures) == faults else "FAIL"
+            rows.append((run, name, f"{gate['kind']} {gate['copies']}", count, margin, verdict))
 
     width = max([len("gate")] + [len(row[1]) for row in rows])
     lines = [f"{'run':<13} {'gate':<{width}} {'cells':<11} {'cycles':>7} {'reset':>6} {'unknown':>7} "
-             f"{'openings':>8} {'needed':>7} {'extra':>6} {'margin':>6} {'duty':>6}"]
-    for run, name, cells, count, margin in rows:
+             f"{'openings':>8} {'needed':>7} {'missed':>6} {'extra':>6} {'margin':>6} {'duty':>6} verdict"]
+    for run, name, cells, count, margin, verdict in rows:
         duty = count["openings"] / count["cycles"] if count["cycles"] else 0.0
         lines.append(f"{run:<13} {name:<{width}} {cells:<11} {count['cycles']:>7} {count['reset']:>6} "
-                     f"{count['unknown']:>7} {count['openings']:>8} {count['needed']:>7} {count['extra']:>6} "
-                     f"{margin:>6} {duty:>6.3f}")
+                     f"{count['unknown']:>7} {count['openings']:>8} {count['needed']:>7} {count['missed']:>6} "
+                     f"{count['extra']:>6} {margin:>6} {duty:>6.3f} {verdict}")
     if args.duty:
         lines += duty_table(duty_runs.get(args.runs[0], {}), args.runs[0], args.duty, failures)
     for failure in failures:

@@ -117,7 +117,7 @@ $(RESULTS)/5_route.odb: $(KEYS)/route
 
 # fill, final reports and the merged GDS
 $(KEYS)/final: $(VARS) $(RESULTS)/5_route.odb FORCE
-	@$(KEY) final $@ $(VARS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_pre.tcl flow/sram_trim.tcl \
+	@$(KEY) final $@ $(VARS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_pre.tcl flow/clock_trim.tcl \
 	  flow/sram_clock.tcl $(ROUTED_ECO_HOOK) $(CLOCK_TRUNK_HOOK)
 
 $(RESULTS)/6_final.odb: $(KEYS)/final

@@ -9,5 +9,5 @@ if {[info exists ::env(ROUTED_ECO_TCL)]} {
   source $::env(ROUTED_ECO_TCL)
 }
 
-# SRAM leads trimmed after the last repair
-source [file join [file dirname [info script]] sram_trim.tcl]
+# Clock tail and SRAM leads trimmed after the last repair
+source [file join [file dirname [info script]] clock_trim.tcl]

@@ -1,0 +1,113 @@
+# Clock trims on the routed layout, by threshold voltage alone
+# Every cell keeps its footprint across RVT, LVT and SLVT, so no wire moves.
+#
+# SRAM leads: the taps are chosen on the global routes, and routing moved
+# some leads by up to 6 ps, out of the 30 to 40 ps window (run power-9). A
+# macro's lead is set again by the threshold voltage of its gate and of the
+# buffer that drives its pin. The lead counts from the mean clock of the
+# registers that the macro talks to, which these swaps leave alone.
+#
+# Late registers: the tree builder spread the registers over up to 40 ps,
+# and the skew over all clk sinks, SRAM pins included, then ended up to
+# 1.4 ps over 60 (run power-12). The clock cells that drive the latest
+# registers, gates or leaf buffers, are made faster until those registers
+# come within 58 ps of the earliest SRAM pin, while hold stays met. A twin
+# keeps its cell's size, so the one bar this can pass over is that on SLVT
+# clock gates, which the flow keeps out for their clock power; a few late
+# gates may take SLVT here.
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# SRAM leads
+set lead 35.0
+set window {31.0 39.0}
+set trimmed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set name [$macro getName]
+  set registers [ccp::macro_registers $block $name]
+  set target [expr {[ccp::mean_late $registers] - $lead}]
+  set offset [expr {[ccp::late $name/clk] - [ccp::mean_late $registers]}]
+  if {-$offset >= [lindex $window 0] && -$offset <= [lindex $window 1]} continue
+
+  set gate [ccp::sram_gate $block $name]
+  set driver [$block findInst ${name}_sram_clock_buffer]
+  set cells [list [$gate getName] [[$gate getMaster] getName] [$driver getName] [[$driver getMaster] getName]]
+  set best [list [expr {abs([ccp::late $name/clk] - $target)}] [lindex $cells 1] [lindex $cells 3]]
+  foreach gate_vt {R L SL} {
+    foreach driver_vt {R L SL} {
+      set gate_master [regsub {_(R|L|SL)$} [lindex $cells 1] _$gate_vt]
+      set driver_master [regsub {_(R|L|SL)$} [lindex $cells 3] _$driver_vt]
+      replace_cell [get_cells [lindex $cells 0]] [get_lib_cells */$gate_master]
+      replace_cell [get_cells [lindex $cells 2]] [get_lib_cells */$driver_master]
+      set enable_slack [get_property [get_pins [lindex $cells 0]/ENA] slack_max]
+      set miss [expr {abs([ccp::late $name/clk] - $target)}]
+      if {$enable_slack >= 5.0 && $miss < [lindex $best 0]} {
+        set best [list $miss $gate_master $driver_master]
+      }
+    }
+  }
+  replace_cell [get_cells [lindex $cells 0]] [get_lib_cells */[lindex $best 1]]
+  replace_cell [get_cells [lindex $cells 2]] [get_lib_cells */[lindex $best 2]]
+  if {[sta::worst_slack_cmd max] < 0.0} {
+    replace_cell [get_cells [lindex $cells 0]] [get_lib_cells */[lindex $cells 1]]
+    replace_cell [get_cells [lindex $cells 2]] [get_lib_cells */[lindex $cells 3]]
+    utl::warn FLW 971 "$name: no trim keeps setup met, lead left at [format %.1f [expr {-$offset}]] ps"
+    continue
+  }
+  incr trimmed
+  utl::info FLW 968 [format "%s lead %.1f ps trimmed to %.1f ps: gate %s, pin driver %s" $name [expr {-$offset}] \
+    [expr {[ccp::mean_late $registers] - [ccp::late $name/clk]}] [lindex $best 1] [lindex $best 2]]
+}
+utl::info FLW 969 [format "SRAM leads trimmed: %d, setup WNS %.1f ps" $trimmed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# late registers
+proc ccp::faster {master} {
+  switch -regexp -matchvar vt -- $master {
+    {_R$}  { return [regsub {_R$} $master _L] }
+    {_L$}  { return [regsub {_L$} $master _SL] }
+  }
+  return ""
+}
+
+set pin_early 1e9
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set pin_early [expr {min($pin_early, [ccp::late [$macro getName]/clk])}]
+  }
+}
+set tail_limit [expr {$pin_early + 58.0}]
+set drivers {}
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival <= $tail_limit} continue
+  set driver [[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet] getFirstOutput] getInst]
+  dict set drivers [$driver getName] 1
+}
+set hold_before [sta::worst_slack_cmd min]
+set sped 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set faster [ccp::faster $master]
+  if {$faster eq "" || ![llength [get_lib_cells -quiet */$faster]]} continue
+  replace_cell [get_cells $name] [get_lib_cells */$faster]
+  if {[sta::worst_slack_cmd min] < min(0.0, $hold_before) || [sta::worst_slack_cmd max] < 0.0} {
+    replace_cell [get_cells $name] [get_lib_cells */$master]
+    continue
+  }
+  incr sped
+}
+set latest 0.0
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+utl::info FLW 972 [format "late registers: %d clock cells drove registers after %.1f ps, %d made faster, latest register %.1f ps" \
+  [dict size $drivers] $tail_limit $sped $latest]

@@ -342,7 +342,8 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # continuous integration: function, the flow at full size through detailed
-# routing, the early sign-off on the placed layout and the project's checks.
+# routing, the early sign-off on the placed layout and the project's checks,
+# the clock gate activity and the clock layers of the routed layout among them.
 # The scan shift runs on the final netlist, whose chains the tree stage
 # stitched anew. The equivalence check takes the placed netlist, because the
 # proof of a routed one was still open after 40 minutes.
@@ -351,6 +352,7 @@ ci: function
 	$(MAKE) check-floorplan early route-check check-derates check-vt-share
 	$(MAKE) reset-sim
 	$(MAKE) scan-sim CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) clock-activity check-clock-layers
 	$(MAKE) equiv CHECK_ODB=$(RESULTS)/3_place.odb
 
 .PHONY: route-check function ci coverage signoff
@@ -378,6 +380,7 @@ signoff: final gds image
 	$(MAKE) -k check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k clock-report check-clock-layers check-vt-share check-derates route-check reset-sim || status=1; \
 	$(MAKE) -k scan-sim CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k clock-activity || status=1; \
 	$(MAKE) -k model-check || status=1; \
 	$(MAKE) -k equiv CHECK_ODB=$(RESULTS)/3_place.odb || status=1; \
 	echo "make signoff: exit $$status"; exit $$status

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KEY = $(PYTHON_EXE) flow/stage_key.py
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place cts route final gds image pictures check-floorplan early clean FORCE field-crossings \
+.PHONY: synth floorplan place cts route final gds image pictures doc-pictures check-floorplan early clean FORCE field-crossings \
   clock-report check-clock-layers check-vt-share check-derates power-sources
 .DELETE_ON_ERROR:
 
@@ -134,6 +134,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 image: $(WORK)/6_final.png
 $(WORK)/6_final.png: $(WORK)/6_final.def flow/layout_image.tcl
 	. $(VARS) && DEF_FILE=$< IMAGE_FILE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS)/6_final_image.log
+
+# the pictures of doc/: the routed layout cut to 96 colours, the others as drawn
+doc-pictures: $(WORK)/6_final.png $(WORK)/3_place_units.png $(WORK)/5_1_grt_congestion.png
+	convert $(WORK)/6_final.png -resize 1200x -colors 96 doc/layout.png
+	cp $(WORK)/3_place_units.png doc/placement.png
+	cp $(WORK)/5_1_grt_congestion.png doc/congestion.png
 
 # placement by unit, and the global route's last tiles over capacity
 # (doc/placement.png and doc/congestion.png are copies)

@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed before the RTL was written, by working concrete cases
 through it: ordinary operation (O), limits, errors and mode changes (L), and
-budgets (B). A second round of cases (S1 to S3) came from a reading of the plan and
-the requirements after the first, and S4 from a testbench run. Every finding below was worked against the
-plan, and the plan now carries the fix. The last column names the testbench
-run (``+test=NAME``) or the flow run that covers the case. Where the cover is
-not built yet, the row says so.
+budgets (B). A second round of cases (S1 to S3) came from a reading of the
+plan and the requirements after the first, and S4 from a testbench run. Rows
+P1 to P6 come from the review of the release 1.2 plan, which gates the SRAM
+clocks and cuts logic power. Every finding below was worked against the plan,
+and the plan now carries the fix. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers the case. Where the cover is not
+built yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +89,9 @@ not built yet, the row says so.
      - moderate
      - A reset while the stage clock gates are closed never reaches the gated
        registers.
-     - Every clock gate's enable is ORed with the domain's reset.
+     - The enable of every clock gate with a reset register behind it, or
+       with such a gate below it, is ORed with the domain's reset (P5 gives
+       the gates that leave it out).
      - ``reset_core`` (third reset), ``make reset-sim``
    * - B1
      - serious
@@ -162,3 +166,92 @@ not built yet, the row says so.
        interface document keeps a decoder rule for that case.
      - ``early``; ``ctu_end`` for the fourth start behind held beats of both
        ports
+   * - P1
+     - serious
+     - Each SRAM clock pin hangs from a tap buffer over a feed net and a
+       BUFx12f. With a gate ahead of the BUFx12f, the feed net's only load is
+       the gate's clock pin, so neither the router's trunk rule nor the clock
+       layer check treats it as trunk. Up to 100 um of clock above the last
+       buffer level could then run on M3 or M4 with the check passing.
+     - A clock gate whose output drives clock buffers alone counts as trunk,
+       in the router's per-net layer rule and in the check, so the net into
+       it runs on M6 and M7.
+     - ``make check-clock-layers``; passes on the layout of release 1.2
+       (2,826 clock nets, 219 trunk nets, run power-11). On the routed DEF
+       with ``u_bank_ctu_cb.u_ram_wide_sram_clock_feed`` moved from M6 and
+       M7 to M4 it fails with 3 trunk pieces off M6 and M7 (39.55, 19.07 and
+       2.50 um), where the check as it stood before passes the same DEF with
+       128 trunk nets against 148 (power-2)
+   * - P2
+     - serious
+     - One gate per bank cannot serve both macros of a chroma bank, which
+       face channels 25 um or more apart. An ICGx1 into two BUFx12f and the
+       wire (9 to 10 fF) gives 110 to 130 ps of transition against 60 ps, and
+       the extra 25 to 37 um of wire (15 to 22 ps) is wider than the 10 ps
+       window of the SRAM lead. A gate in the RTL would also leave the flow's
+       step that takes the macro pins off the net before the tree with no
+       pin to take.
+     - One gate per macro (20), moved beside its pin and driving it through
+       a BUFx12f. The step before the tree takes the gates off the net, the
+       tree hangs each gate on a tap tuned for a 35 ps lead, and a threshold
+       voltage trim sets the lead again on the routed layout.
+     - ``make clock-report``: 20 of 20 leads in 30 to 40 ps on power-11;
+       transition by sign-off electrical (record-4)
+   * - P3
+     - serious
+     - A mutant that only keeps a clock running can survive, and the locked
+       bench cannot take a better test. A check on the routed netlist
+       cannot catch a mutant of the RTL. An undecided proof counts as a
+       survivor against the control-logic bar (the bar is 14 of 20, and 1.1
+       caught 18).
+     - Each new gate's registers are designed so that extra loads are
+       unused, survivors are written down with their reason, and the project's
+       clock-activity check covers every new gate on the netlist.
+     - Sign-off mutants on the 1.2 RTL at their bars (30 of 30, 18 of 20, as
+       in 1.1). Survivor 98 is ``lane_read[b] | nb_req[b]`` stuck at 1 in
+       ``bank_enable`` of ``ccp_seq``, which now also keeps the macro's gate
+       open in every cycle and changes no output, since a read with
+       ``ce_in`` high and ``we_in`` low changes nothing. Survivor 99 is the
+       lost reset of ``cfg_send_toggle``, as in 1.1. ``make
+       clock-activity`` fails with an enable tied on (SRAM gate 5,670 extra
+       openings, set gate 8,486)
+   * - P4
+     - moderate
+     - Latency is 34 of 34 cycles for 4-wide blocks, so a registered copy of
+       the bank access as the gate's enable adds a cycle (35) and breaks the
+       two-cycle grant-to-data that the lane FIFO credits and the
+       read-modify-write rely on. The write-back's enable path to a line bank
+       was once the worst setup path.
+     - The enable is the access itself, ``ce_in``, which is combinational
+       from the sequencer's registered state, so the gate passes the edge
+       that takes it.
+     - ``latency`` (34 cycles on the 1.2 RTL); sign-off slack on the enable
+       paths at SS (record-4)
+   * - P5
+     - moderate
+     - An activity check on the workload alone, which has no back-pressure,
+       misses a gate that opens during stalls. If the SRAM gates opened in
+       reset like the others, the reset cycles would count as extra
+       openings.
+     - The check also runs the back-pressure run. The SRAM gates, set
+       gates, read gates and the store's row gates leave the reset out
+       (*Meissa-CCP specification*, section Clocks and resets). The margin
+       of extra openings is 0 for an SRAM gate and the reset cycles plus 16
+       for a gate of registers or of gates.
+     - ``make clock-activity``: 32 of 32 gates pass the workload (8,745
+       cycles) and ``backpressure`` (22,972 cycles), with 72 reset cycles and
+       no extra opening (power-11)
+   * - P6
+     - minor
+     - 129.0 mW is 19.9% under 161.0 mW. Gating the macro clocks alone gives
+       roughly 98 mW, mostly through the macro model charging its clock on
+       every edge, so the power goal alone does not measure the logic's
+       work. After gating, the level over its drop share may move from the
+       via stacks to the top-edge rails.
+     - Goal of 128.8 mW, and a second goal of logic power at most 34.10 mW
+       (10% under 37.90 mW). The README says which part of the saving rests
+       on the macro model. The drop split is to be measured again.
+     - Sign-off power goals: 93.84 mW meets 128.8 mW; logic power 35.46 mW
+       misses 34.10 mW and stands open in ``signoff/pending`` (power-11).
+       The drop split has not been measured again on release 1.2, so the
+       specification gives that of release 1.0

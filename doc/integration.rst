@@ -5,39 +5,53 @@ The chroma predictor ``ccp`` goes into the decoder as a hard macro, one flat
 block of 233.766 x 195.480 um with 20 SRAM macros inside, clocked by ``clk``
 (1.45 GHz) and ``reg_clk`` (100 MHz), with its supply pins on M9. These notes
 tell the top-level owner what the block delivers and what it expects around
-it. The figures come from run release-1.0, the layout that the flow gives
-from a clean checkout and whose abstract and timing models are committed in
-``views/``, unless a figure names another run. That layout is not signed
-off, and the open items at the end say what still misses.
+it. They describe release 1.2. Its figures come from the layout of run
+power-11, which the flow gives from a clean checkout and whose abstract and
+timing models are committed in ``views/``, and from record-4, the whole
+sign-off run of that layout, unless a figure names another run. The open
+items at the end say what still misses.
 
 The function and the ports are specified in the *Meissa-CCP specification*
 and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
 defined there and are not repeated here.
 
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 in a new netlist and layout that
+draws less power. Each SRAM macro's clock now passes a gate that opens only
+for the bank's accesses, the logic has more clock gates, and fewer cells are
+SLVT (*Meissa-CCP specification*, section Clock gating and power). The ports,
+registers, port budgets, resets and derates are those of release 1.1. For
+the top-level owner the release changes the following:
+
+* The outline, the pins and the abstract footprint stay as they were.
+  ``views/ccp.lef`` is the same file as in releases 1.0 and 1.1.
+* The timing models in ``views/`` are new, written from the layout of
+  release 1.2. The clock insertion delay has grown, so a top balanced to the
+  models of 1.0 or 1.1 must be balanced again (section Clock insertion).
+* Power and supply current are lower, 93.84 mW against 161.0 mW in the
+  workload at TT (section Power).
+* The scan chains are stitched on the new clock tree, so their lengths and
+  the polarity at each ``scan_out`` differ from release 1.0 (section Scan).
+* The block has its own spare cells again, all 792 free (section Spare
+  cells).
+
+The GDS, netlist, parasitics and DEF come from ``build/ccp`` as before.
+
+
 Release 1.1
 -----------
 
-Release 1.1 is a metal-only ECO of release 1.0 with one change of function:
-an accepted START with mode 3, or with a width or height code of 5 to 7, now
-also sets RESERVED_CMD (STATUS bit 17). The start itself is carried out as in
-1.0, so predictions, latency and throughput are unchanged, and software that
-reads STATUS sees the bit for such starts as well as for opcode 11. The
-*Meissa-CCP interface* marks the change in its sections Register port and
-Commands.
-
-For the top-level owner nothing else changes. The outline, pins, cells and
-their places, the clock tree and the supply layers are those of 1.0, which
-sign-off's frozen check holds, so the abstract of 1.1 (``views/eco1/ccp.lef``)
-is the same file as that of 1.0. Only wires and vias on M1 to M6 differ, on
-the 21 nets that the ECO touched. The timing models of 1.1 are in
-``views/eco1/`` and differ from those of 1.0 by at most 0.25 ps in any table
-entry, so a top closed on the 1.0 models needs no rework. ``make signoff``
-builds both releases, and ``make eco-views`` writes the views of 1.1 into
-``build/ccp_eco1/views``.
-
-The ECO uses eight spare gates, listed in section Spare cells. The GDS,
-netlist, parasitics and DEF of 1.1 come from ``build/ccp_eco1``.
+Release 1.1 (commit 36fe592) is a metal-only ECO of release 1.0 (commit
+0a09f05) with one change of function: an accepted START with mode 3, or with
+a width or height code of 5 to 7, also sets RESERVED_CMD (STATUS bit 17).
+The *Meissa-CCP interface* marks the change in its sections Register port
+and Commands, and release 1.2 keeps it. The ECO's stage, patches, sign-off
+configuration and views are not part of the main line. Both earlier releases
+are rebuilt from their own commits, and ``make signoff`` at commit 36fe592
+builds and judges both.
 
 
 Views
@@ -134,9 +148,9 @@ Buses alternate between two layers bit by bit (``rec_luma_data[0]`` on M4,
      - 5.4 to 228.3
      - M5, M7
 
-The pin table is read from the abstract of release-1.0. That abstract is
-the same file as the one of route-12, so no pin moved with the new clock
-tree.
+The pin table is read from the abstract of release-1.0. The abstract of
+release 1.2 is the same file, and so is the one of route-12, so no pin has
+moved since.
 
 VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide from
 y = 2.151 to 193.329 um, 42 of each net, 5.4 um apart for each net and
@@ -258,13 +272,14 @@ register that talks to a ``ccp`` port is clocked about when the block's port
 registers are. The table gives the models' figures for a rising clock at the
 clock pin with a 0 ps transition, before the top's derates, and the mean
 arrival at the registers with the block's derates (late and early averaged),
-which the model check's timing session printed (model-check-4). That mean is
-the reference of the port budgets. The shift models have the same insertion
-figures as the functional ones. With the clock tree of clock-2 the mean
-``clk`` arrival at SS moved from 238.1 ps on route-12 to 260.1 ps, so a top
-that was balanced to the figures of route-12 must be balanced again.
+which the model check's timing session printed. That mean is the reference
+of the port budgets. The shift models have the same insertion figures as the
+functional ones. From release 1.0 to release 1.2 the mean ``clk`` arrival at
+SS moved from 260.1 to 280.3 ps and the mean ``reg_clk`` arrival from 68.4
+to 88.9 ps, so a top balanced to the figures of release 1.0 or 1.1 must be
+balanced again.
 
-.. list-table:: Insertion delay from the clock pin (ps), models of release-1.0
+.. list-table:: Insertion delay from the clock pin (ps), models of release 1.2 (power-11)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -276,37 +291,35 @@ that was balanced to the figures of route-12 must be balanced again.
      - reg_clk max
      - reg_clk mean, derated
    * - SS
-     - 221.2
-     - 278.3
-     - 260.1
-     - 63.3
-     - 70.7
-     - 68.4
+     - 238.5
+     - 295.8
+     - 280.3
+     - 83.8
+     - 89.6
+     - 88.9
    * - TT
-     - 167.3
-     - 208.5
-     - 196.7
-     - 45.8
-     - 52.2
-     - 49.9
+     - 181.8
+     - 228.2
+     - 215.5
+     - 61.3
+     - 66.6
+     - 65.1
    * - FF
-     - 136.8
-     - 170.5
-     - 161.2
-     - 36.0
-     - 42.4
-     - 39.6
+     - 149.6
+     - 190.6
+     - 179.3
+     - 48.2
+     - 53.5
+     - 51.5
 
 ``make clock-report`` gives the ``clk`` figures of the flat block over all
-18,326 sinks (registers and SRAM clock pins), with the late derate and with
+18,329 sinks (registers and SRAM clock pins), with the late derate and with
 the functional constraints' BUFx2 driving the clock pin, so they lie above
-the models' figures. On release-1.0 the clock arrives at SS between 273.4
-and 327.5 ps (skew 54.2 ps), and at FF between 162.8 and 195.3 ps (skew
-32.4 ps, reported only, since the limits hold at SS). The earliest sinks at
-both corners are SRAM clock pins, and the registers alone spread over
-28.6 ps at SS and 15.6 ps at FF. The SRAM clock pins lead their registers by
-31.7 to 38.6 ps at SS and by 17.8 to 24.7 ps at FF. Route-12 had a skew of
-82.2 ps at SS, with its registers spread over 51.0 ps.
+the models' figures. On power-11 the clock arrives at SS between 305.7 and
+355.5 ps (skew 49.8 ps). The earliest sinks are SRAM clock pins (305.7 to
+313.8 ps), each 30 to 40 ps ahead of the registers that its macro talks to,
+and the registers alone spread from 321.1 to 355.5 ps. On release-1.0 the
+same report gave 273.4 to 327.5 ps (skew 54.2 ps).
 
 
 Resets
@@ -338,29 +351,30 @@ flop (SDFH) has only an inverted output, so the chain inverts at every flop.
 ``ccp_scan_chains.txt`` lists the flops of every chain from ``scan_in`` to
 ``scan_out``, each with its polarity (1 where the flop holds the complement
 of the bit that entered at ``scan_in``), and the polarity at ``scan_out``,
-which is 1 on chains 11 and 15 and 0 on the others.
+which on release 1.2 is 1 on chains 2, 6, 8, 12 and 13 and 0 on the others.
 
-.. list-table:: Chains, run release-1.0
+.. list-table:: Chains of release 1.2 (power-11)
    :header-rows: 1
    :widths: 30 20 50
 
    * - Chains
      - Clock
      - Length (flops)
-   * - 0 to 10, 12 to 14
+   * - 0, 1, 3, 4, 5, 7, 9, 10, 11, 14, 15
      - clk
      - 1,144
-   * - 11, 15
+   * - 2, 6, 8, 12, 13
      - clk
      - 1,145
    * - 16
      - reg_clk
      - 98
 
-The 16 ``clk`` chains hold 18,306 flops, of which 66 are the spare flops
-(two to six on a chain). Chain 16 holds no spare flop. The chains were
-stitched again on the new clock tree, so the longer chains are now 11 and 15
-where route-12 had 10 and 13.
+The 16 ``clk`` chains hold 18,309 flops, of which 66 are the spare flops
+(none to eleven on a chain). Chain 16 holds no spare flop. The chains are
+stitched in the order of each layout's clock tree, so the longer chains of
+release 1.0 were 11 and 15, and a top that loads patterns must take the
+chain file of the release it integrates.
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` high. In the shift
 mode ``scan_en`` is timed against ``clk`` with half of its period outside the
@@ -372,20 +386,60 @@ test enable is ``scan_en``, so all registers shift.
 Power
 -----
 
-The figures below are those of the whole sign-off run of release-1.0.
-They rest on typical, abstract SRAM models and are estimates.
+Every figure below rests on typical, abstract SRAM models and is an
+estimate. Sign-off's power check gives 93.84 mW for the testbench's workload
+at TT and 1.45 GHz on release 1.2 (run power-11), of which the twenty SRAM
+macros draw 58.39 mW and the logic 35.46 mW. Release 1.1 drew 161.0 mW, and
+the 1.1 function's own layout 160.85 mW, of which 122.96 mW in the macros
+(power-1). Both the power check and the drop analysis add the
+specification's macro powers, 3.0 mW for each 256x128 and 1.2 mW for each
+256x32 macro (42 mW in all), to each macro's Liberty power.
 
-Sign-off's power check gave 161.0 mW for the testbench's workload at TT and
-1.45 GHz, of which the twenty SRAM macros draw about 123 mW (run pdn-1). The
-drop analysis adds the specification's macro powers, 3.0 mW for each 256x128
-and 1.2 mW for each 256x32 macro, to each macro's Liberty power.
+Most of the saving comes from gating each macro's clock, and it rests on the
+macro model, which charges the clock pin on every edge whatever ``ce_in`` is
+(*Meissa-CCP specification*, section Clock gating and power). A compiled
+SRAM that gates its own clock on chip enable would save far less.
+
+``scripts/power_corners.tcl`` gives the final layout's power in each mode
+and corner from the cells' Liberty power alone, with the workload activity
+of sign-off's power check in the functional mode. Shift has no testbench
+run, so there every net is taken to toggle in half of the cycles, which is an
+estimate, and every clock gate is open on ``scan_en``.
+
+.. list-table:: Power by mode and corner (mW), layout of power-11
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - functional, Liberty power
+     - 1.45 GHz
+     - 46.84
+     - 52.09
+     - 62.79
+   * - functional, with the 42 mW of fixed macro power
+     - 1.45 GHz
+     - 88.8
+     - 94.1
+     - 104.8
+   * - scan shift, Liberty power
+     - 100 MHz
+     - 17.59
+     - 18.65
+     - 21.68
+
+At TT, 93.84 mW at 0.7 V is about 134 mA a rail, against about 230 mA on
+release 1.1.
 
 The SoC feeds the block from flip-chip bumps 50 um apart per rail, each over a
 16 um pad on the M9 straps. The VDD grid is centered on the die and the VSS
 grid is offset by half a pitch in both directions. ``scripts/power_sources.tcl``
 places them from the final DEF, and ``signoff/ccp.power.toml`` holds the
-result. The sites written from the final DEF of release-1.0 are the same as
-the committed ones.
+result, which ``make power-sources`` compares with the sites of the final
+layout. Release 1.2 keeps the outline and the grid of release 1.0.
 
 .. list-table:: Bump sites (pad centers, um from the block's origin)
    :header-rows: 1
@@ -401,14 +455,14 @@ the committed ones.
      - 41.9, 91.9, 141.9, 191.9
      - 22.7, 72.7, 122.7, 172.7
 
-The static drop of release-1.0 is 2.34% (16.4 mV) on VDD and 1.73% (12.1 mV)
-on VSS, against the specification's 3% per rail (maps in
-``doc/drop_release-1.0_VDD.png`` and ``doc/drop_release-1.0_VSS.png``). On pdn-1,
-with the same grid, the worst points were the supply pins of 256x32 SRAMs.
-Because the top's own drop adds to the block's, the top owner and the block
-must share the 3% between the two levels. With 2.34% used inside the block,
-the top would have 0.66% (4.6 mV at TT) for VDD up to the bumps.
-
+The static drop of release 1.2 is 1.39% (9.7 mV) on VDD and 1.11% (7.8 mV)
+on VSS (record-4), against the specification's 3% per rail, with the worst
+points at clock buffers of the tree rather than at SRAM supply pins (maps in
+``doc/drop_record-4_VDD.png`` and ``doc/drop_record-4_VSS.png``). On
+release-1.0 it was 2.34% (16.4 mV) and 1.73% (12.1 mV), with the worst points
+at the supply pins of 256x32 SRAMs. Because the top's own drop adds to the
+block's, the top owner and the block must share the 3% between the two
+levels, which leaves the top 1.61% on VDD and 1.89% on VSS up to the bumps.
 
 Derates
 -------
@@ -430,13 +484,13 @@ changed nets, routes only those nets and leaves the base layers as they are.
 The groups are described in the *Meissa-CCP specification*, section Spare
 cells.
 
-The final database of release-1.0 holds 792 instances named ``spare_*`` in 66
-groups of 12 (``spare_G_N`` is cell N of group G). The groups stand about
-20 um apart in the east region, the channels between the macro columns and
-the spine, between x = 12.8 and 231.3 um and y = 11.3 and 191.7 um, and the
-final DEF gives every position.
+The final database of release 1.2 holds 792 instances named ``spare_*`` in
+66 groups of 12 (``spare_G_N`` is cell N of group G), and every one of them
+is free. The groups stand about 20 um apart in the east region, the channels
+between the macro columns and the spine, as on release 1.0, and the final
+DEF gives every position.
 
-.. list-table:: Spare cells in the final database, release-1.0
+.. list-table:: Spare cells in the final database, release 1.2 (power-11)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -467,51 +521,18 @@ final DEF gives every position.
    * - XOR2x1
      - 66
      - 1
-   * - SDFHx1, SDFHx2, SDFHx4
-     - 50, 15, 1
+   * - SDFHx1, SDFHx2, SDFHx3, SDFHx4
+     - 42, 20, 1, 3
      - 1
 
-Release 1.1 takes eight of the gates. The gates of the change stand in
-group 14, the group nearest the command register, and its last gate in group
-21, the group nearest both group 14 and the buffer that the change drives.
-
-.. list-table:: Spare cells used by release 1.1
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - Cell
-     - Type
-     - Function
-   * - ``spare_14_5``
-     - NOR2x1
-     - mode 3
-   * - ``spare_14_7``
-     - AOI22x1
-     - width code 5 to 7
-   * - ``spare_14_8``
-     - OAI22x1
-     - height code 5 to 7
-   * - ``spare_14_6``
-     - NOR2x1
-     - neither mode 3 nor a wide code
-   * - ``spare_14_3``
-     - NAND2x1
-     - joined with opcode bit 63
-   * - ``spare_14_0``, ``spare_14_1``
-     - INVx2
-     - inversions for the last gate
-   * - ``spare_21_7``
-     - AOI22x1
-     - the new set term of RESERVED_CMD, with opcode bit 62
-
-Group 14 stands at (171.9, 51.7) um and group 21 at (171.6, 71.7) um. After
-1.1 the block keeps 130 INVx2, 131 NAND2x1, 130 NOR2x1, 64 AOI22x1, 65
-OAI22x1, 66 BUFx4, 66 XOR2x1 and all 66 spare flops free. Group 14 has a
-BUFx4, a NAND2x1 and an XOR2x1 left.
+Release 1.1 rewired eight spare gates of groups 14 and 21 of the 1.0 layout.
+Those wires are not in release 1.2, which is a new netlist, placed and
+routed anew with the change of 1.1 in its RTL, so its spares are placed
+afresh and none is used.
 
 The gates and tie cells (726) are marked dont_touch. The spare flops are
 not, because the tree builder stops on a dont_touch sink, so they sit on the
-``clk`` tree and on the scan chains like any other flop. Repair upsized 16 of
+``clk`` tree and on the scan chains like any other flop. Repair upsized 24 of
 them, although the specification's group lists an SDFHx1, so an ECO that
 takes over a spare flop should read its cell from the database.
 
@@ -532,10 +553,16 @@ and ``scan_en`` into the ``reg_clk`` domain in the shift mode, which the
 block bounds by ``set_max_delay`` rather than a register check, are printed
 and marked as not compared.
 
+On release 1.2 (run power-11) every model misses the check on four or five
+port groups (``rec_luma_valid``, ``rec_chroma_valid``, ``rec_chroma_col``,
+``rec_luma_col`` and ``pred_ready``) by up to 8.6 ps, and every figure
+outside the tolerance errs on the safe side, which means that the model asks
+for more setup or hold than the open timer finds. The cause is the one found
+on release 1.0, whose figures follow.
+
 On release-1.0 (run model-check-4) every model fails the check, each time
-on three or four control inputs of the west and east edges, and every
-figure outside the tolerance errs on the safe side, which means that the
-model asks for more setup or hold than the open timer finds. All
+on three or four control inputs of the west and east edges, again all on
+the safe side. All
 clock-to-output figures agree within 0.64 ps, and all other setup and hold
 figures within 1.88 ps.
 
@@ -583,8 +610,8 @@ off, all five models of release-1.0 pass the check within 0.15 ps of setup
 and hold (model-check-4), as those of route-12 did (model-check-3). A
 simulation of an AO331 cell showed that the effect is real and that the
 models are nearer to the cell (model-check-3), so the committed models keep
-it. A top that is timed with these models sees up to 5.8 ps less slack than
-the flat block on these inputs, and none more. The check stays failing
+it. A top that is timed with the models of release 1.2 sees up to 8.6 ps
+less slack than the flat block on these inputs, and none more. The check stays failing
 until the two timers agree there.
 
 The check was seen to fail on a bad input on route-10 and route-12, and the
@@ -621,38 +648,7 @@ What was not judged
 Open items
 ----------
 
-The whole sign-off run whole-3 on route-12 passed setup (+29.3 ps), hold
-(+10.4 ps), the static IR drop and the throughput (512 cycles a pair), and
-failed one item of its clocks check: the port skew at one west-strip
-register, 34.72 ps after the port registers' mean against 34.48 ps. Route-12
-also missed the specification's clock skew and SRAM clock offset. The clock
-tree of clock-2, which release-1.0 carries, closes all three: the whole
-sign-off run of release-1.0 with the release bars passed every clocks item
-and said SIGNOFF PASS, and its clock report gave the figures below.
-
-.. list-table:: Closed by the clock tree of clock-2
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - Item
-     - route-12
-     - release-1.0
-   * - clock skew, all ``clk`` sinks at SS (limit 60 ps)
-     - 82.2 ps, 236.2 to 318.4 ps
-     - 54.2 ps, 273.4 to 327.5 ps
-   * - SRAM clock pins 30 to 40 ps ahead of their registers
-     - 11 of 20 (28.2 to 46.8 ps)
-     - 20 of 20 (31.7 to 38.6 ps)
-   * - port skew, func SS (limit 34.48 ps)
-     - 34.72 ps at ``u_writeback.g_luma_entry[0].data[42]`` (whole-3)
-     - passed in the whole sign-off run of release-1.0 (clocks, 16 of 16
-       items); on clock-2b the port registers stood from 8.9 ps before to
-       12.1 ps after their mean
-
-These are the rows of ``signoff/pending`` that stay open on release-1.0.
-They stand on release 1.1 alike: its ECO routes only its own nets and keeps
-the global routes of 1.0, and its timing models miss the model check on the
-same port groups and arcs (run eco1).
+These are the rows of ``signoff/pending`` that stand on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -660,14 +656,22 @@ same port groups and arcs (run eco1).
 
    * - Item
      - Figure and cause
+   * - logic power
+     - 35.46 mW against the release's goal of 34.10 mW, which is 10% under
+       the 37.90 mW of the 1.1 function's own layout (power-1). The layout
+       reaches 6.4% (power-11). The tree builder balances the extra gate
+       level of the set and slot gates by adding buffers to the rest of the
+       tree, which takes back most of their saving. The total power goal,
+       128.8 mW, is met at 93.84 mW.
    * - global route overflow
-     - 31 tracks over the adjusted capacity after the last repair, every
-       edge with free tracks, and no router violation (release-1.0)
+     - 93 tracks over the adjusted capacity after the last step on the
+       global routes, every edge with free tracks, and no router violation
+       (power-11). Release 1.1 had 31 tracks. It was not worked on again in
+       release 1.2.
    * - model check
-     - every timing model misses on three or four control inputs
-       (``rec_chroma_valid``, ``rec_luma_valid``, ``pred_ready``, and
-       ``conv_valid`` at SS or ``rec_chroma_row`` at TT) by up to 5.8 ps at
-       SS, all on the safe side (model-check-4). The timer that writes the
-       models times gate inputs that carry one signal as switching together,
-       and the open timer one at a time. With that switched off, every model
-       passes (model-check-3, model-check-4).
+     - every timing model misses on four or five port groups
+       (``rec_luma_valid``, ``rec_chroma_valid``, ``rec_chroma_col``,
+       ``rec_luma_col``, ``pred_ready``) by up to 8.6 ps, all on the safe
+       side (power-11). The timer that writes the models times gate inputs
+       that carry one signal as switching together, and the open timer one
+       at a time (section Model check).

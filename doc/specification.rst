@@ -27,11 +27,15 @@ reference decoder, and no conformance stream has been run. The reference model
 (``model/ccp_model.sv``) is bit-exact to this document and is the testbench's
 scoreboard.
 
-This edition describes release 1.1, a metal-only ECO of release 1.0 with one
-change of function, which is marked "Release 1.1" in the section Commands
-here and in the section Register port of the interface document. The RTL,
-model and testbench of release 1.0 stay as they are, and release 1.1 applies
-its changes to a copy from the patches in ``eco/``.
+This edition describes release 1.2. Its function is that of release 1.1,
+whose one change to release 1.0 is marked "Release 1.1" in the section
+Commands here and in the section Register port of the interface document,
+and which the RTL, model and testbench now carry. Release 1.2 is a new
+netlist and layout with the outline, pins and targets of release 1.1 and
+less power: every SRAM macro's clock passes a gate of its own, and the logic
+gains clock gates and a threshold-voltage recovery step (section Clock gating
+and power). Releases 1.0 and 1.1 are rebuilt from their own commits, 0a09f05
+and 36fe592.
 
 
 Operation
@@ -433,8 +437,23 @@ Each reset is asynchronous at its pin, passes a two-flop synchronizer into its
 own clock and is applied synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. rst_n and reg_rst_n must stay low for at least four
 reg_clk periods (40 ns) with both clocks running, so that both halves of each
-crossing see every reset. Every clock gate's enable is ORed with its domain's
-synchronized reset, so that gated registers see the edges that reset them.
+crossing see every reset.
+
+A clock gate's enable is ORed with its domain's synchronized reset when a
+register behind it has a reset value, or when the gate clocks other gates
+that OR in the reset themselves, so that those registers see the edges that
+reset them. The following gates leave the reset out, because in reset they
+would pass edges that nothing needs:
+
+* The SRAM macros' gates. A macro holds nothing that reset sets, and the
+  bank's access enable is low in reset as well.
+* The row gates of the left-column store and the set gates above them. The
+  store keeps its contents through a core reset.
+* The write-back's two store-read gates. Their registers have no reset
+  value.
+
+The section Clock gating and power lists the gates that release 1.2 adds,
+with their enables.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -516,7 +535,7 @@ Units
      - pred_* register and skid buffer
    * - Wrappers
      - ccp_sram_bank, ccp_clock_gate, ccp_sync
-     - macro pair, ICG cell, synchronizer
+     - macro pair with a clock gate for each macro, ICG cell, synchronizer
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -668,6 +687,13 @@ current in sign-off's table and count as carrying none, so the split accounts fo
 take 9.8 mV on VDD, more than their budget of 8 mV, while both rails stay
 within 21 mV.
 
+Release 1.2 draws less, 93.84 mW in the workload at TT (run power-11), or
+about 134 mA a rail, because its macros' clocks are gated. The budget keeps
+the loads of release 1.0.
+
+Release 1.2: the split of release 1.0 above stands. It has not been measured
+again on the layout of release 1.2.
+
 Scan
 ~~~~
 
@@ -789,11 +815,11 @@ database, with incremental global routing and detailed routing of the changed
 nets. The base layers stay as they are. A spare flop is taken off its chain by
 joining its neighbors on the chain, and its D pin is taken off the tie net.
 
-Release 1.1: the change of the section Commands takes seven gates of group 14
-and the AOI22 of group 21. It reads the command register's outputs, and its
-last gate drives the buffer that carried opcode 11 to the reserved-command
-flop, so the flop and its hold and reset terms are those of 1.0. No spare flop
-is used.
+Release 1.1 made the change of the section Commands by rewiring seven gates
+of group 14 and the AOI22 of group 21 on the layout of release 1.0. Those
+wires belong to the 1.1 layout alone. Release 1.2 is a new netlist and
+layout with the change in its RTL, so it has a full set of spares again:
+66 groups of 12, 792 cells, placed by the same rule and all free.
 
 Floorplan
 ~~~~~~~~~
@@ -929,17 +955,21 @@ The buses cut the nets across columns 1 to 5 by a third to a half. Columns
 6 and 7, which the lane, merge and copy buses cross between channels c and
 d, carry as many as before or more. On release-1.0 the global routes end 31
 tracks over the adjusted capacity (16 on route-12, 76 on route-11b), and every
-region stays at or under 70% after routing.
+region stays at or under 70% after routing. The layout of release 1.2 ends 93
+tracks over, with free tracks on every edge, and its densest region is
+channel_north_1 at 67.4% (run power-11).
 
 Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on the north edge and is distributed by one tree of LVT
 buffers (BUFx4 to BUFx12f), built at SS. Above the last buffer level the tree
-is routed on M6 and M7 only; the leaf nets use any signal layer. The limits
-below hold over every ``clk`` sink, registers and SRAM clock pins alike.
-Insertion and skew are taken at SS with the late derate, and the clock
-transition at every corner.
+is routed on M6 and M7 only, and the leaf nets use any signal layer. A clock
+gate whose output drives clock buffers alone, as each SRAM gate does, counts
+as part of the tree above that level, so the net into it is held to M6 and
+M7 as well. The limits below hold over every ``clk`` sink, registers and
+SRAM clock pins alike. Insertion and skew are taken at SS with the late
+derate, and the clock transition at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -952,9 +982,12 @@ transition at every corner.
      - 60 ps
    * - clock transition
      - 60 ps
+   * - SRAM clock pin ahead of the mean of its macro's registers
+     - 30 to 40 ps
 
-``make clock-report`` measures insertion and skew on the extracted layout and
-gives the same figures at FF with ``CLOCK_CORNER=fast``.
+``make clock-report`` measures insertion, skew and the SRAM leads on the
+extracted layout and gives the same figures at FF with
+``CLOCK_CORNER=fast``.
 
 Every register is driven by a leaf buffer of the tree or by a clock gate
 directly. A clock gate whose registers do not fit one group of
@@ -962,7 +995,9 @@ directly. A clock gate whose registers do not fit one group of
 and each copy is placed at the centre of its group. Its registers are then
 driven as a leaf buffer would drive them, and no gate carries a subtree of its
 own, which the tree builder would balance only coarsely against the rest.
-The copies share the gate's enable and test enable.
+The copies share the gate's enable and test enable. A gate whose loads are
+other gates (a set or slot gate, section Clock gating and power) is copied in
+the same way over the clock pins of those gates.
 
 The west strip binds the reconstruction input registers only through
 placement. It is lifted before the clock gates are copied, so that the copies
@@ -970,15 +1005,12 @@ and the tree's buffers can stand beside those registers. While it held, no
 other cell could enter it, and every gate of the strip's registers stood in
 the channel east of the line-buffer macros, 24 um away across a macro.
 
-The SRAM clock pins are taken off the net before the tree is built. Each is
-then hung on the register tree through two buffers, a BUFx12f beside the pin
-and one at a tap of the tree. The tap is chosen so that the pin sees the clock
-35 ps, within 30 to 40 ps, before the mean of the registers that drive the
-macro's inputs or take its outputs. That lead gives the macro's inputs hold
-time without buffers. The taps' arrivals step by a tree level of about 25 ps,
-so the tap is chosen up to 12 ps early and the buffer at the tap is then made
-weaker (BUFx12f down to BUFx2) to add the rest. The taps are chosen again on
-the global routes.
+Each SRAM clock pin is driven through a clock gate of its own and a BUFx12f
+beside the pin. The tree hangs each gate on a tap of the register tree, so
+that the pin sees the clock 35 ps before the mean of the registers that
+drive the macro's inputs or take its outputs. That lead gives the macro's
+inputs hold time without buffers. The section Clock gating and power says
+how the tap is chosen and how the lead is trimmed after routing.
 
 The tree and the repairs up to global routing are timed with wire estimates
 that forecast extraction, so the tree is balanced on the delays that the
@@ -986,8 +1018,253 @@ routed layout will have. On estimates from per-layer values alone, the
 registers east of x = 160 um came out 18 ps earlier once routed than when the
 tree was balanced, and those in the west 1 ps.
 
-The skew limit covers the SRAM lead, so the registers alone may spread by no
-more than 60 ps less the lead, which is 20 to 30 ps. The tree builder is
-bounded to 25 ps of skew for that reason. On run clock-2c the registers
-spread over 28.6 ps at SS and all clock sinks over 54.2 ps, as the run record
-clock-2 shows.
+The skew limit covers the SRAM pins as well. A pin comes up to 40 ps before
+the mean of its macro's registers, so the latest register may come no more
+than 20 to 30 ps after that mean. The tree builder is bounded to 25 ps of
+skew for that reason. After routing, the clock trim of
+``flow/clock_trim.tcl`` makes faster the clock cells (gates or leaf buffers)
+of any register that comes more than 58 ps after the earliest SRAM pin, by
+one step of threshold voltage at the same footprint, while hold and setup
+stay met. On the layout of release 1.2 no register was that late.
+
+.. list-table:: Clock tree of release 1.2 at SS (run power-11, ``make clock-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+   * - insertion, all 18,329 ``clk`` sinks
+     - 355.5 ps
+   * - skew, all ``clk`` sinks
+     - 49.8 ps
+   * - registers alone
+     - 321.1 to 355.5 ps (34.4 ps)
+   * - SRAM clock pins
+     - 305.7 to 313.8 ps, each 30 to 40 ps ahead of its registers
+   * - registers behind a clock gate, and on the free clock
+     - 17,023 and 1,286
+   * - clock gate cells, copies included
+     - 2,025
+
+The flow's timer gives the routed layout +10.9 ps of setup and +11.9 ps
+of hold, and the router reports no violation (power-11). On run clock-2c,
+the clock tree of release 1.0, the registers spread over 28.6 ps at SS and
+all clock sinks over 54.2 ps, as the run record clock-2 shows.
+
+Clock gating and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the block's power follows the clock. On the layout of the 1.1
+function (run power-1) the workload drew 160.85 mW at TT, of which the macros
+took 122.96 mW. That is the specification's fixed 42 mW plus 80.96 mW from
+the macros' Liberty models, which charge about 1.35 pJ on each clock edge
+whatever ``ce_in`` is. A bank is accessed in a small share of the cycles (table
+below), so release 1.2 gates each macro's clock with its bank's access. In
+the logic we add gates ahead of gates that are almost never open, gate the
+store-read registers that ran on the free clock, and move data cells that
+have setup slack to spare from SLVT to a slower threshold voltage.
+
+.. list-table:: Clock gates of release 1.2 that differ from release 1.1
+   :header-rows: 1
+   :widths: 30 8 30 10 22
+
+   * - Gates
+     - Count
+     - Enable
+     - Reset term
+     - Open in the workload
+   * - SRAM gates, ``u_wide_gate`` and ``u_narrow_gate`` of each
+       ``ccp_sram_bank``
+     - 20
+     - the bank's ``enable``, which is also ``ce_in``
+     - no
+     - CTU luma 35.1 to 36.0%, CTU Cb and Cr 15.4%, line banks 0.3 to 0.4%
+   * - set gates of the left-column store,
+       ``u_writeback.g_luma_set[s].u_set_gate`` and
+       ``g_chroma_comp[c].g_chroma_set[s].u_set_gate``
+     - 2 and 4
+     - a row of the set is written
+     - no
+     - luma 2.9%, chroma 1.5%
+   * - row gates of the left-column store, now clocked by the set gates
+     - 512
+     - the row is written
+     - no
+     - under 1% (run power-1)
+   * - slot gates of the filter's references,
+       ``u_ipf.g_slot[s].u_top_slot_gate`` and ``u_left_slot_gate``
+     - 4
+     - the slot's top or left references are written, or core reset
+     - yes
+     - top 1.1%, left 5.2%
+   * - store-read gates, ``u_writeback.u_luma_read_gate`` and
+       ``u_chroma_read_gate``
+     - 2
+     - ``store_luma_read``, ``store_chroma_read``
+     - no
+     - luma 0.1%, chroma 3.0%
+
+The last column is the share of the workload's 8,745 cycles in which the
+enable is high, from the RTL runs of ``make clock-activity-rtl``. The
+netlist runs of the clock-activity check below give the same openings on
+the layout of power-11.
+
+SRAM gates
+^^^^^^^^^^
+
+Each macro of a bank has a gate of its own (``ccp_clock_gate``, a wrapper
+of ICGx1_ASAP7_75t_L). Its enable is the bank's ``enable``, which also
+drives the macro's ``ce_in``. The sequencer forms it for each bank as
+``lane_read | nb_req | wb_req``, combinationally from its registered state.
+The gate therefore passes the very edge at which the macro takes
+``ce_in``. A registered copy of the access would add a cycle. Latency would
+then be 35 cycles, over its limit for 4-wide blocks, and read data would no
+longer arrive two cycles after the grant, which the lane FIFO's credits and
+the read-modify-write rely on. With the access itself as enable, latency and
+throughput stay at 34 and 512 cycles. The test enable is ``scan_en``, as on
+every gate, and the gate leaves the reset out (section Clocks and resets).
+
+One gate per bank would not do. The two macros of a chroma bank face
+channels 25 um or more apart. One ICGx1 driving two BUFx12f over that wire
+(9 to 10 fF) gives 110 to 130 ps of transition against the 60 ps limit, and
+the extra 25 to 37 um of wire (15 to 22 ps) is wider than the 10 ps window
+of the SRAM lead.
+
+The lead of section Clock tree is now set through the gate. Before the tree
+is built, ``flow/cts_pre.tcl`` takes each SRAM gate's clock pin off the net
+and moves the gate 6 um beside its macro's clock pin. Its output net is held
+until the next step, since repair would otherwise buffer it as a data net.
+Once the tree is built, ``flow/cts_post.tcl`` puts a BUFx12f 3 um beside the
+pin, between gate and pin, because the pin's 25 fF behind the gate alone
+breaks the transition limit. It feeds the gate from a buffer at a tap of
+the register tree. The tap is chosen so that the pin sees the clock 35 ps
+before the mean of its registers. The taps' arrivals step by a tree level of
+about 25 ps, so the tap is chosen up to 12 ps early and the buffer at the
+tap is then made weaker (BUFx12f down to BUFx2) to add the rest. Taking a
+tap changes its net a little for the other macros, so all 20 macros are
+tuned in three passes. ``flow/global_route_post.tcl`` chooses the taps again
+on the global routes.
+
+Routing still moves some leads by a few ps. On the routed layout
+``flow/clock_trim.tcl`` therefore sets the threshold voltage (RVT, LVT or
+SLVT, at the same footprint, so no wire moves) of the gate and the pin's
+BUFx12f of each macro whose lead lies outside 31 to 39 ps, choosing the pair
+that comes nearest 35 ps while the gate's enable keeps 5 ps of setup slack.
+The lead counts from the mean of the macro's registers, which these swaps
+leave alone. On the layout of release 1.2 six of the 20 leads were trimmed,
+from 27.1 to 43.7 ps before the trim to 33.4 to 36.6 ps after it (power-11).
+
+Each gate drives nothing but its BUFx12f, so the feed net from the tap
+buffer to the gate has a clock gate as its only load. If that net counted as
+a leaf net, up to 100 um of clock above the last buffer level could run on
+M3 or M4. A gate that drives clock buffers alone therefore counts as part of
+the trunk, both in the router's per-net layer rule and in the clock layer
+check (``make check-clock-layers``).
+
+Gates in the logic
+^^^^^^^^^^^^^^^^^^
+
+On power-1 the left-column store's 512 row gates (10 registers each) were
+almost never open, but each gate cell drew about 2.4 uW and loaded the tree
+with its clock pin (2.3 fF) in every cycle. A set gate in each of the six
+store sets (two luma, four chroma) now clocks the row gates of its set and
+opens only when a row of the set is written, so those row gates' clock pins
+stand still between writes. Like the row gates, the set gates leave the
+reset out, because the store keeps its contents through a core reset. The
+filter's reference store is built the same way: four slot gates, for the
+top and left references of each of its two slots, clock the filter's 8 top
+gates and 128 left row gates. Those lower gates open in reset, so the slot
+gates do too.
+
+The store-read row groups of the write-back (327 registers) ran on the free
+clock, although they load only on a store read, a few times a start. Each
+group now has a gate on its read strobe. Its registers have no reset value,
+so the gate has no reset term.
+
+Vt recovery
+^^^^^^^^^^^
+
+An SLVT cell draws about 1.7 times the internal power of its LVT twin, and
+after the last repair many SLVT cells sit on paths with slack to spare. ``flow/vt_recovery.tcl`` runs at the end of
+``flow/global_route_post.tcl``, after the last repair. An SLVT data cell
+whose worst setup slack at SS (aging derate included) is at least the
+repairs' margin of 20 ps plus 25 ps goes to LVT, and an LVT cell with the
+margin plus 40 ps goes to RVT. Clock buffers and gates keep their cells,
+because a swap there would move the tree's arrivals, and so do cells that
+the flow's dont-use list bars. Swaps on paths that then fall under the
+margin are taken back, worst path first. On the layout of release 1.2 the
+step took SLVT from 19,171 to 8,386 of 81,406 cells, and the setup WNS on
+the global routes from 25.9 to 13.3 ps (power-11). SLVT is 10.3% of the
+instances at the end.
+
+Results
+^^^^^^^
+
+.. list-table:: Workload power at TT by step (sign-off's power check, mW)
+   :header-rows: 1
+
+   * - Layout
+     - Run
+     - Macros
+     - Logic
+     - Total
+   * - 1.1 function, flow of release 1.1
+     - power-1
+     - 122.96
+     - 37.90
+     - 160.85
+   * - SRAM gates
+     - power-2
+     - 58.40
+     - 37.11
+     - 95.51
+   * - and Vt recovery
+     - power-3
+     - not given
+     - 36.49
+     - not given
+   * - and set, slot and read gates, with the flow's changes (release 1.2)
+     - power-11
+     - 58.39
+     - 35.46
+     - 93.84
+
+The power goal of release 1.2, 128.8 mW (20% under the 161.0 mW of release
+1.1), is met at 93.84 mW. Most of the saving rests on the macro model, which
+charges its clock pin on every edge. A compiled SRAM that gates its own clock
+on chip enable would save far less, so the macro figures are estimates. The
+second goal, logic power at most 34.10 mW (10% under 37.90 mW), is not met:
+35.46 mW is 6.4% under. The set and slot gates gave 34.02 mW on one trial
+layout (power-5), but the tree builder balances their extra gate level by
+adding buffers to the rest of the tree, which takes back most of the saving.
+Fewer gate copies, in groups of 24 within 30 um, gave 34.33 mW but spread the
+registers over 47.4 ps and broke the skew and the SRAM leads (power-4). The
+miss is an open item.
+
+The project's clock-activity check (``make clock-activity``) runs the
+testbench's workload and back-pressure (``+test=backpressure +seed=3``) runs
+on the routed netlist in the simulator and watches the 32 gates of the table
+above that are not row gates, each with its copies. A gate must open in every
+cycle in which it is needed and in at most a margin of other cycles:
+
+.. list-table:: Clock-activity check
+   :header-rows: 1
+
+   * - Gate
+     - Needed when
+     - Margin of other openings
+   * - SRAM gate
+     - its macro is accessed
+     - 0
+   * - gate of registers (store-read gates)
+     - one of its registers changes
+     - the reset cycles plus 16
+   * - gate of gates (set and slot gates)
+     - one of its lower gates' enables is high
+     - the reset cycles plus 16
+
+A gate of registers may also open for a load that writes the value that a
+register already holds, which the check cannot tell from a useless opening,
+hence the 16. On power-11 all 32 gates passed both runs with no extra
+opening (workload 8,745 cycles, back-pressure 22,972, 72 reset cycles). With
+its enable tied on, an SRAM gate failed with 5,670 extra openings in the
+workload and a set gate with 8,486.

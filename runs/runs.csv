@@ -49,3 +49,15 @@ eco1-sign,signoff,20.2,0.0,11.8,,0,31225,eco1.rst
 ci-dry-8,eco final,23.1,0.0,12.1,31,0,31225,eco1.rst
 release-1.1,signoff,20.2,0.0,11.8,31,0,31225,release-1.1.rst
 ci-dry-9,eco final,23.1,0.0,12.1,31,0,31225,release-1.1.rst
+power-1,final (1.1 function),,,,,0,,power-1.rst
+power-2,final,24.3,0.0,11.7,,0,,power-2.rst
+power-3,final,15.9,0.0,12.0,,0,,power-2.rst
+power-4,final,9.0,0.0,12.2,,0,,power-2.rst
+power-5,final,15.4,0.0,12.0,,0,,power-2.rst
+power-6,final,15.0,0.0,10.0,,0,,power-2.rst
+power-7,final,7.9,0.0,11.6,,0,,power-2.rst
+power-8,final,13.7,0.0,12.2,,0,,power-2.rst
+power-9,final,11.0,0.0,11.9,,0,,power-2.rst
+power-10,global route (stopped),,,,,,,power-2.rst
+power-11,final,10.9,0.0,11.9,93,0,31393,power-2.rst
+power-12,final,6.8,0.0,11.9,,0,,power-2.rst

@@ -250,8 +250,12 @@ built yet, the row says so.
        via stacks to the top-edge rails.
      - Goal of 128.8 mW, and a second goal of logic power at most 34.10 mW
        (10% under 37.90 mW). The README says which part of the saving rests
-       on the macro model. The drop split is to be measured again.
+       on the macro model. The drop split is measured again, and a level
+       over its share is fixed where its current flows or its budget row
+       gets the new figure with the reason.
      - Sign-off power goals: 93.84 mW meets 128.8 mW; logic power 35.46 mW
-       misses 34.10 mW and stands open in ``signoff/pending`` (power-11).
-       The drop split has not been measured again on release 1.2, so the
-       specification gives that of release 1.0
+       misses 34.10 mW and stands open in ``signoff/pending`` (record-4).
+       Drop split on record-4's layout: the via stacks are within their
+       share, the rails over it (3.7 and 4.0 mV against 2 mV, at clock
+       buffers of the tree), and the specification's budget gives the rails
+       the new figure with the reason

@@ -653,28 +653,34 @@ The levels share the 21 mV as follows.
      - Load that sizes it
      - Budget (mV)
      - Release 1.0, VDD / VSS (mV)
+     - Release 1.2, VDD / VSS (mV)
    * - Bump and M8/M9 mesh
      - 15 mA spread from a 16 um pad over a 50 um square, 1.35 ohm a square
        each way
      - 6
      - 3.4 / 1.5
+     - 2.3 / 1.1
    * - Via stacks
      - 7.5 mA of a 256x32 SRAM through the seven M5-to-M8 stacks of its one
        VDD strap (7 ohm each), 50 uA per stack in the logic
      - 8
      - 9.8 / 7.6
+     - 3.1 / 1.3
    * - M5 straps
      - about 1 mA from each stack into an SRAM's strap of 3.9 ohm per um
      - 3
      - 0.9 / 1.1
+     - 0.7 / 0.2
    * - Rails
      - 1 uA per um of rail between M5 straps 5.4 um apart
      - 2
      - 0.0 / 0.0
+     - 3.7 / 4.0
    * - SRAM pins
      - 7.5 mA (256x32) or 10 mA (256x128) over the M4 pins and their vias
      - 2
      - 2.2 / 0.8
+     - 0.0 / 0.0
 
 The last column splits the drop at the worst supply pin of each rail on the
 layout of release 1.0 (run record-3). Both pins are on 256x32 SRAMs
@@ -688,11 +694,18 @@ take 9.8 mV on VDD, more than their budget of 8 mV, while both rails stay
 within 21 mV.
 
 Release 1.2 draws less, 93.84 mW in the workload at TT (run power-11), or
-about 134 mA a rail, because its macros' clocks are gated. The budget keeps
-the loads of release 1.0.
-
-Release 1.2: the split of release 1.0 above stands. It has not been measured
-again on the layout of release 1.2.
+about 134 mA a rail, because its macros' clocks are gated, and the worst
+points moved from SRAM supply pins to clock buffers of the tree, at 9.7 mV on
+VDD and 7.8 mV on VSS (record-4). The last column splits the drop there the
+same way, on the grid netlist of record-4's layout, and accounts for 9.7 of
+the 9.7 mV on VDD and 6.6 of the 7.8 mV on VSS. The via stacks are now within
+their share. The rails take 3.7 and 4.0 mV against their 2 mV, because a
+BUFx12f of the tree switches in every cycle and draws its current from one
+rail between two M5 straps, which the budget's 1 uA per um of logic did not
+foresee. We give the rails' row the new figure rather than more M5 straps,
+since both rails stay within half of the 21 mV. More straps would change the
+grid under every routed level and were not tried. The budget still sizes the
+other levels by the loads of release 1.0.
 
 Scan
 ~~~~

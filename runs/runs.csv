@@ -63,3 +63,5 @@ power-11,final,10.9,0.0,11.9,93,0,31393,power-2.rst
 power-12,final,6.8,0.0,11.9,,0,,power-2.rst
 record-4,signoff,7.1,0.0,11.8,93,0,31393,record-4.rst
 rebuild-1.1,final and eco final,,,,,,,rebuild-1.1.rst
+release-1.2,signoff (release bars),7.1,0.0,11.8,93,0,31393,release-1.2.rst
+ci-dry-10,final,10.9,0.0,11.9,93,0,31393,release-1.2.rst

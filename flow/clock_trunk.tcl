@@ -426,6 +426,7 @@ lassign [ccp::buffer $block $trunk_master clk_trunk_0 $top_x $top_y $macro_boxes
 # Levels below: every branch of a level gets as many repeaters as the longest.
 set drivers [dict create $tree $top_net]
 set sides {}
+set side_offset [expr {4 * 0.27}]
 set count 0
 for {set level 1} {$level <= $depth} {incr level} {
   set longest 0.0
@@ -448,8 +449,13 @@ for {set level 1} {$level <= $depth} {incr level} {
     # the set and slot branches and the SRAM gates' taps of its region, so
     # that the eighth's own net carries its taps alone. With all of them on
     # the eighth's net, its slew reached 76 ps (run tree-7).
+    # The side buffer stands four rows (1.08 um) north of the eighth, so
+    # that the two share no rail: side by side in one row, both switching in
+    # every cycle, they drew from one rail segment between two M5 straps,
+    # and that segment took 11.5 mV on VDD and 12.2 mV on VSS (record-6).
     if {$level == $depth} {
-      lassign [ccp::buffer $block $master clk_side_$count [lindex $node 0] [lindex $node 1] $macro_boxes $input] - side
+      lassign [ccp::buffer $block $master clk_side_$count [lindex $node 0] \
+                 [expr {[lindex $node 1] + $side_offset}] $macro_boxes $input] - side
       dict set sides $node $side
     }
   }

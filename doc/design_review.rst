@@ -271,7 +271,7 @@ built yet, the row says so.
        measured and its buffer sized, again on the global routes, and its
        threshold voltage trimmed on the routed layout.
      - Clock report's tap lines and sign-off's port-register check
-       (record-5): tap means 354.7 to 359.1 ps at SS (4.4 ps), registers 24.1 ps; at FF the taps spread 13.8 ps, over the 10 ps, listed (``make clock-report``, release layout); port registers pass (record-6). Seen to fail on a DEF with one tap cell made BUFx2 (tap means 75.7 ps apart)
+       (record-5, record-6, tree-8): on the release layout tap means 354.0 to 358.5 ps at SS (4.4 ps), registers 22.9 ps; at FF the taps spread 13.6 ps, over the 10 ps, because two spine taps hang 56 and 65 um from their eighth (listed, ``runs/tree-1.rst``); port registers pass (record-7). Seen to fail on a DEF with one tap cell made BUFx2 (tap means 75.7 ps apart)
    * - R2
      - serious
      - A set or slot gate copy driving 16 lower gates gives about 118 ps of
@@ -282,7 +282,7 @@ built yet, the row says so.
        where that comes nearer, sized after the leaf level and on the global
        routes and trimmed on the routed layout.
      - Clock report's branch lines at SS and FF and sign-off's electrical
-       check (record-5): 49 of 50 branches within 5 ps at SS, ``clk_early_24`` at -6.6 ps; 46 of 50 at FF, up to 7.2 ps off, listed; sign-off electrical and clock slew pass (record-6)
+       check (record-5, tree-8): on the release layout 50 of 50 branches within 5 ps at SS (-3.6 to +4.3 ps; ``clk_early_24`` was -6.6 ps on record-6); 44 of 50 at FF, 5.6 to 7.7 ps off, listed; sign-off electrical and clock slew pass (record-7)
    * - R3
      - moderate
      - Registers within 20 to 30 ps and leads of 30 to 40 ps do not add up
@@ -290,7 +290,7 @@ built yet, the row says so.
      - Per-macro budget: the latest register at most 60 ps after the
        macro's pin; the registers evened out to about 25 ps of spread by the
        routed trim.
-     - Clock report's macro lines and skew (record-5): latest register at most 43.9 ps after its macro's pin, all 20 leads 31.2 to 37.1 ps, skew 46.5 ps over all sinks (release layout)
+     - Clock report's macro lines and skew (record-5, tree-8): on the release layout the latest register at most 43.0 ps after its macro's pin, all 20 leads 30.9 to 35.7 ps, skew 44.6 ps over all sinks
    * - R4
      - moderate
      - Trunk branches matched at SS by buffer size come apart at FF, up to
@@ -303,10 +303,11 @@ built yet, the row says so.
      - moderate
      - Each VDD M5 strap lies midway between two VSS straps, so no buffer
        position brings both rails within their 2 mV share.
-     - The drop budget is redistributed: the rails get their measured
-       figure and the via stacks give up the difference, within 21 mV.
+     - The strongest clock drivers on rails of their own, and the drop
+       budget redistributed: the rails get their measured figure and the via
+       stacks give up the difference, within 21 mV.
      - Drop split at each rail's worst pin and at every trunk buffer
-       (record-5): measured at 68 trunk and tap buffers (``runs/record-6_drop_*.csv``): the worst points are the BUFx24 eighths with their side buffers on one rail segment, rails 11.6 mV (VDD) and 13.0 mV (VSS); both rails within 21 mV and sign-off's ir passes, but neither fix was made, listed with its fix (side buffer on rails of its own)
+       (record-6, tree-8): with each side buffer beside its eighth the rails took 11.6 mV (VDD) and 13.0 mV (VSS) (``runs/record-6_drop_*.csv``). Both fixes are made: each side buffer stands four rows from its eighth on rails of its own (tree-8), which took the worst drop from 2.66% to 1.90% and the rails to 7.1 and 8.3 mV at the worst pins (``runs/record-7_drop_*.csv``, 68 trunk and tap buffers), and the budget gives the rails 9 mV, taken from the via stacks (8 to 4 mV), the M5 straps and the mesh, within 21 mV (specification, section Power grid)
    * - R6
      - moderate
      - Leaf trees change with the thread count, and logic power across the

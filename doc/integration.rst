@@ -298,11 +298,11 @@ arrival at the registers with the block's derates (late and early averaged),
 which the model check's timing session printed. That mean is the reference
 of the port budgets. The shift models have the same insertion figures as the
 functional ones. From release 1.2 to release 1.3 the mean ``clk`` arrival at
-SS moved from 280.3 to 308.7 ps and the mean ``reg_clk`` arrival from 88.9
-to 60.9 ps, so a top balanced to the figures of release 1.2 must be balanced
+SS moved from 280.3 to 307.9 ps and the mean ``reg_clk`` arrival from 88.9
+to 61.2 ps, so a top balanced to the figures of release 1.2 must be balanced
 again.
 
-.. list-table:: Insertion delay from the clock pin (ps), models of release 1.3
+.. list-table:: Insertion delay from the clock pin (ps), models of release 1.3 (release layout, record-7)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -314,34 +314,34 @@ again.
      - reg_clk max
      - reg_clk mean, derated
    * - SS
-     - 266.7
-     - 319.1
-     - 308.7
-     - 53.6
-     - 79.3
-     - 60.9
+     - 267.2
+     - 317.8
+     - 307.9
+     - 53.9
+     - 79.6
+     - 61.2
    * - TT
-     - 210.3
-     - 252.3
-     - 240.6
-     - 39.9
-     - 59.0
-     - 45.4
+     - 210.1
+     - 251.4
+     - 239.8
+     - 40.0
+     - 59.2
+     - 45.6
    * - FF
-     - 179.6
-     - 217.7
-     - 204.4
-     - 32.0
-     - 47.7
-     - 36.8
+     - 179.5
+     - 216.9
+     - 203.6
+     - 32.1
+     - 47.9
+     - 36.9
 
 ``make clock-report`` gives the ``clk`` figures of the flat block over all
 18,329 sinks (registers and SRAM clock pins), with the late derate and with
 the functional constraints' BUFx2 driving the clock pin, so they lie above
 the models' figures. On the layout of release 1.3 the clock arrives at SS
-between 319.4 and 365.9 ps (skew 46.5 ps). The earliest sinks are SRAM clock
-pins (319.4 to 326.3 ps), each 31 to 38 ps ahead of the registers that its
-macro talks to, and the registers alone spread from 341.8 to 365.9 ps. On
+between 319.9 and 364.5 ps (skew 44.6 ps). The earliest sinks are SRAM clock
+pins (319.9 to 325.1 ps), each 30.9 to 35.7 ps ahead of the registers that
+its macro talks to, and the registers alone spread from 341.6 to 364.5 ps. On
 release 1.2 the same report gave 305.7 to 355.5 ps (skew 49.8 ps).
 
 

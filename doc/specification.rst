@@ -644,52 +644,65 @@ limit is 21 mV a rail. On run pdn-1 the workload draws about 226 mA a rail
 draw 176 mA of it, because sign-off adds the specification's 3.0 and 1.2 mW
 to the 4.05 mW that each macro's Liberty gives: about 10 mA for a 256x128 and
 7.5 mA for a 256x32. The logic draws about 1.8 uA per square micron of rows.
-The levels share the 21 mV as follows.
+The levels share the 21 mV as follows. Up to release 1.2 the budget was the
+first column below, sized by the loads of release 1.0; from release 1.3 it is
+the second, for the reason given after the table.
 
 .. list-table:: Drop budget per rail
    :header-rows: 1
 
    * - Level
      - Load that sizes it
-     - Budget (mV)
+     - Budget to 1.2 (mV)
+     - Budget from 1.3 (mV)
      - Release 1.0, VDD / VSS (mV)
      - Release 1.2, VDD / VSS (mV)
      - Release 1.3, VDD / VSS (mV)
    * - Bump and M8/M9 mesh
      - 15 mA spread from a 16 um pad over a 50 um square, 1.35 ohm a square
-       each way
+       each way; from 1.3, the most measured on any release (3.4 mV on 1.0)
+       and a margin
      - 6
+     - 5
      - 3.4 / 1.5
      - 2.3 / 1.1
      - 0.1 / 0.9
    * - Via stacks
      - 7.5 mA of a 256x32 SRAM through the seven M5-to-M8 stacks of its one
-       VDD strap (7 ohm each), 50 uA per stack in the logic
+       VDD strap (7 ohm each), 50 uA per stack in the logic; from 1.3, the
+       gated SRAMs and clock drivers of releases 1.2 and 1.3 (at most 3.7 mV)
      - 8
+     - 4
      - 9.8 / 7.6
      - 3.1 / 1.3
-     - 3.7 / 3.1
+     - 2.4 / 2.2
    * - M5 straps
-     - about 1 mA from each stack into an SRAM's strap of 3.9 ohm per um
+     - about 1 mA from each stack into an SRAM's strap of 3.9 ohm per um;
+       from 1.3, the most measured on any release (1.1 mV)
      - 3
+     - 1
      - 0.9 / 1.1
      - 0.7 / 0.2
-     - 0.3 / 0.5
+     - 0.2 / 0.6
    * - Rails
-     - 1 uA per um of rail between M5 straps 5.4 um apart
+     - 1 uA per um of rail between M5 straps 5.4 um apart; from 1.3, one
+       BUFx24 of the clock trunk alone on its rail segment, where the straps
+       of one net lie up to 7.7 um apart
      - 2
+     - 9
      - 0.0 / 0.0
      - 3.7 / 4.0
-     - 11.6 / 13.0
+     - 7.1 / 8.3
    * - SRAM pins
      - 7.5 mA (256x32) or 10 mA (256x128) over the M4 pins and their vias
+     - 2
      - 2
      - 2.2 / 0.8
      - 0.0 / 0.0
      - 0.0 / 0.0
 
-The last column splits the drop at the worst supply pin of each rail on the
-layout of release 1.0 (run record-3). Both pins are on 256x32 SRAMs
+The columns of the releases split the drop at the worst supply pin of each
+rail. On release 1.0 (run record-3) both pins are on 256x32 SRAMs
 (``u_bank_line_luma0`` for VDD, ``u_bank_ctu_cr`` for VSS), so the rails carry
 none of it. Each grid edge's drop comes from sign-off's current in that edge,
 and the drops are added along the path that the current takes from the bumps,
@@ -702,34 +715,43 @@ within 21 mV.
 Release 1.2 draws less, 93.84 mW in the workload at TT (run power-11), or
 about 134 mA a rail, because its macros' clocks are gated, and the worst
 points moved from SRAM supply pins to clock buffers of the tree, at 9.7 mV on
-VDD and 7.8 mV on VSS (record-4). The last column splits the drop there the
-same way, on the grid netlist of record-4's layout, and accounts for 9.7 of
-the 9.7 mV on VDD and 6.6 of the 7.8 mV on VSS. The via stacks are now within
-their share. The rails take 3.7 and 4.0 mV against their 2 mV, because a
-BUFx12f of the tree switches in every cycle and draws its current from one
-rail between two M5 straps, which the budget's 1 uA per um of logic did not
-foresee. We give the rails' row the new figure rather than more M5 straps,
-since both rails stay within half of the 21 mV. More straps would change the
-grid under every routed level and were not tried. The budget still sizes the
-other levels by the loads of release 1.0.
+VDD and 7.8 mV on VSS (record-4). The split there, on the grid netlist of
+record-4's layout, accounts for 9.7 of the 9.7 mV on VDD and 6.6 of the
+7.8 mV on VSS. The via stacks were within their share; the rails took 3.7
+and 4.0 mV against their 2 mV, because a BUFx12f of the tree switches in
+every cycle and draws its current from one rail between two M5 straps, which
+the budget's 1 uA per um of logic did not foresee.
 
-On release 1.3 (record-6) the worst points are the eighths of the clock
-trunk, at 15.6 mV on VDD (``clk_trunk_2_6``) and 17.5 mV on VSS
-(``clk_trunk_2_5`` with its side buffer), 2.2% and 2.5% of 0.7 V. Each
-eighth is a BUFx24 that switches in every cycle, and its side buffer, another
-BUFx24, stands in the same row beside it, so two of the strongest clock
-drivers draw from one rail segment between two M5 straps, and the rails take
-11.6 and 13.0 mV. Because each VDD strap lies midway between two VSS straps,
-no position brings a buffer near both rails' straps (design review R5), but
-two such buffers need not share a segment: the fix is to stand the side
-buffer a few rows away from its eighth, on rails of its own. That was not
-done in release 1.3. The budget is therefore not redistributed: the rails'
-row is over its share at 11 (VDD) and 10 (VSS) of the 68 buffers of the
-trunk and the taps, while both
-rails stay within their 21 mV. At the taps the drop is at most 6.3 mV on VDD
-and 9.4 mV on VSS. ``runs/record-6_drop_VDD.csv`` and
-``runs/record-6_drop_VSS.csv`` give the split at all 68 buffers of the trunk
-and the taps (written by ``scripts/drop_levels.py --points``).
+On release 1.3 the strongest drivers that switch in every cycle are the
+BUFx24 eighths of the clock trunk and their side buffers (section Clock
+tree). A buffer cannot stand near both rails' straps, since each VDD M5
+strap lies midway between two VSS straps (design review R5), so the rails'
+2 mV cannot hold at such a buffer. On the first layout of release 1.3
+(record-6) each side buffer stood beside its eighth and shared its rail
+segment; at two eighths that stand where one net's straps lie 7.1 to 7.7 um
+apart, the rails took 11.6 mV on VDD (``clk_trunk_2_6``) and 13.0 mV on VSS
+(``clk_trunk_2_5``), of a worst drop of 18.65 mV (2.66%). The release layout
+(record-7) stands each side buffer four rows north of its eighth, on rails of
+its own (run tree-8): the worst drop is 13.31 mV (1.90%), on VSS at
+``clk_tap_2_leaf0`` in the west strip, and 9.76 mV on VDD at
+``clk_trunk_2_6``. The last column splits the drop there; it accounts for
+9.8 of the 9.8 mV on VDD and 12.0 of the 13.3 mV on VSS.
+
+With the strongest clock drivers on rails of their own, the rails take at
+most 8.3 mV at each rail's worst pin and at the 68 buffers of the trunk and
+the taps, and the rails' budget from release 1.3 on is 9 mV. The other
+levels give up what they no longer need, since the SRAM clocks are gated from
+release 1.2 on: the via stacks, at 3.1 to 3.7 mV on releases 1.2 and 1.3,
+from 8 to 4 mV; the M5 straps, at most 1.1 mV on any release, from 3 to
+1 mV; the mesh, at most 3.4 mV, from 6 to 5 mV. The total stays 21 mV. More
+M5 straps, or straps at a regular pitch at the edges of the strip and the
+channels, would bring the rails back toward 2 mV, but they change the grid
+under every routed level and were not tried. ``runs/record-7_drop_VDD.csv``
+and ``runs/record-7_drop_VSS.csv`` give the split at all 68 buffers of the
+trunk and the taps (written by ``scripts/drop_levels.py --points`` at the
+centres that ``scripts/clock_points.py`` reads from the DEF);
+``runs/record-6_drop_VDD.csv`` and ``runs/record-6_drop_VSS.csv`` give it on
+the first layout.
 
 Scan
 ~~~~
@@ -1090,12 +1112,14 @@ below it, is shortest, off the macros. The trunk cells are SLVT, which took
 quarters and BUFx24 at the eighths, which drive five taps over up to 45 um.
 A branch longer than 80 um, the most that one BUFx16f drives within the
 clock slew limit, gets repeaters, as many on every branch of its level.
-Beside each eighth stands a second BUFx24 on the same net, the side buffer,
-which drives the set and slot branches and the SRAM gates' taps of that
-region, so that the eighth's own net carries its taps alone. With those
-loads on the eighths' nets, their slew reached 76 ps (run tree-7).
+Four rows north of each eighth stands a second BUFx24 on the same net, the
+side buffer, which drives the set and slot branches and the SRAM gates' taps
+of that region, so that the eighth's own net carries its taps alone. With
+those loads on the eighths' nets, their slew reached 76 ps (run tree-7). The
+side buffer stands on rails of its own, since beside the eighth the two drew
+from one rail segment (section Power grid and drop, run tree-8).
 
-.. list-table:: Levels of the ``clk`` tree at SS (release 1.3, extracted)
+.. list-table:: Levels of the ``clk`` tree at SS (first release 1.3 layout, record-6, extracted)
    :header-rows: 1
 
    * - Level
@@ -1189,45 +1213,50 @@ The last step on the routed layout is needed because the global routes
 forecast the long trunk wires and the leaf wires of the western half short:
 taps evened out within 8 ps on the global routes came 9 to 17 ps apart once
 routed (run tree-5). The threshold voltages of a level therefore differ from
-tap to tap, which moves the taps apart at FF, where cell delays shrink more
-than wire delays.
+tap to tap. At FF, where cell delays shrink more than wire delays, this
+leaves two spine taps late: ``clk_tap_6`` and ``clk_tap_7`` hang 56 and 65 um
+from their eighth and receive the clock about 9 ps after the median tap at
+both corners, which their short leaf levels make up for at SS but not at FF
+(run tree-8). The fix is in the trunk, an eighth nearer the spine taps; it
+was not made in release 1.3, and the tap means at FF stay over their limit.
 
-.. list-table:: Clock tree of release 1.3 (``make clock-report``, extracted)
+.. list-table:: Clock tree of release 1.3 (``make clock-report``, extracted, release layout of record-7)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - insertion, all 18,329 ``clk`` sinks
-     - 365.9 ps
-     - 244.6 ps
+     - 364.5 ps
+     - 243.7 ps
    * - skew, all ``clk`` sinks
-     - 46.5 ps
-     - 33.9 ps
+     - 44.6 ps
+     - 33.4 ps
    * - registers alone
-     - 341.8 to 365.9 ps (24.1 ps)
-     - 219.5 to 244.6 ps (25.1 ps)
+     - 341.6 to 364.5 ps (22.9 ps)
+     - 218.0 to 243.7 ps (25.8 ps)
    * - tap means
-     - 354.7 to 359.1 ps (4.4 ps)
-     - 225.6 to 239.4 ps (13.8 ps, over the limit)
+     - 354.0 to 358.5 ps (4.4 ps)
+     - 225.3 to 238.8 ps (13.6 ps, over the limit)
    * - set and slot branches within 5 ps of the other registers
-     - 49 of 50 (``clk_early_24``, 10 registers, -6.6 ps)
-     - 46 of 50 (up to 7.2 ps off)
+     - 50 of 50 (-3.6 to +4.3 ps)
+     - 44 of 50 (the others 5.6 to 7.7 ps off)
    * - SRAM clock pins
-     - 319.4 to 326.3 ps, leads 31.2 to 37.1 ps
-     - 210.8 to 220.9 ps
+     - 319.9 to 325.1 ps, leads 30.9 to 35.7 ps
+     - 210.3 to 220.6 ps
    * - latest register of a macro after its pin
-     - 43.9 ps at most
+     - 43.0 ps at most
      -
    * - clock buffers (trunk 19, side buffers 8, taps 40, leaves, branches,
        free registers' drivers, SRAM pins and taps, ``reg_clk``)
      - 464
      -
 
-At FF the tap means spread over 13.8 ps, beyond the 10 ps that holds at SS,
-because the routed trim sets threshold voltages at SS, and cells of
-different threshold voltage speed up by different shares at FF. Hold at FF
-is judged by sign-off on the paths themselves.
+At FF the tap means spread over 13.6 ps, beyond the 10 ps that holds at SS,
+because two spine taps receive the clock about 9 ps late at both corners and
+their short leaf levels make up for it at SS alone (section Balance above);
+without ``clk_tap_6`` the spread at FF is 9.6 ps (run tree-8). Hold at FF is judged
+by sign-off on the paths themselves.
 
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~

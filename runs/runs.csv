@@ -78,3 +78,7 @@ record-6,signoff,12.8,0.0,9.0,28,0,31034,record-6.rst
 threads-4,final,13.4,0.0,,28,0,31034,record-6.rst
 ci-dry-11,ci (failed: floorplan check on the placed layout),,,,,,,record-6.rst
 ci-dry-12,ci,,,,28,0,31034,record-6.rst
+tree-8,final,11.0,0.0,,48,0,31003,tree-1.rst
+record-7,signoff,10.4,0.0,9.0,48,0,31003,record-7.rst
+threads-4b,final,,,,48,0,31003,record-7.rst
+release-1.3a,signoff (release bars; commit 650a705),12.8,0.0,9.0,28,0,31034,release-1.3.rst

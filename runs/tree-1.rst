@@ -1,4 +1,4 @@
-tree-1 to tree-6: the clock tree of release 1.3 by design
+tree-1 to tree-8: the clock tree of release 1.3 by design
 =========================================================
 
 Release 1.2 left the upper levels of the ``clk`` tree to the tree builder,
@@ -57,6 +57,12 @@ tree-6 were placed at 6 threads, the release layout at 8.
      - 457
      - clock slew within 57 ps at SS; SRAM taps had to be allowed onto
        side nets up to 58 ps
+   * - tree-8
+     - each side buffer four rows north of its eighth, on rails of its own
+       (commit 91f834f)
+     - 464
+     - IR drop 13.31 mV (1.90%) against 18.65 mV; clock report at SS passes
+       every line; the second release 1.3 layout (record-7)
 
 The builder and the taps
 ------------------------
@@ -177,3 +183,92 @@ longer move up. On tree-7 the worst clock slew at SS was 56.9 ps, at a side
 buffer's loads. Its SRAM taps, held off nets over 50 ps, then had only leaf
 nets left for three macros, whose leads came out 0.4 to 14.5 ps, so the
 release takes side nets up to 58 ps.
+
+Side buffers on rails of their own (tree-8)
+-------------------------------------------
+
+On the first release 1.3 layout (record-6) the worst supply points were two
+eighths of the trunk, ``clk_trunk_2_6`` on VDD and ``clk_trunk_2_5`` on VSS,
+where the rails took 11.5 and 12.2 mV of the drop. Each eighth is a BUFx24
+that switches in every cycle, and its side buffer, another BUFx24, was
+placed at the same point, so the legalizer put it beside the eighth in the
+same row or in the row above, on a shared rail. Both eighths also stand where
+the M5 straps of one net lie 7.1 to 7.7 um apart rather than 5.4 um, at the
+edges of the strip and of a channel. Run tree-8 (commit 91f834f) places each
+side buffer four rows (1.08 um) north of its eighth; on the final layout the
+eight pairs are three to five rows apart, so no pair shares a rail. The
+flow ran from the tree step on the placed database of the release layout,
+at 8 threads.
+
+.. list-table:: Drop on the layouts of record-6 and tree-8 (sign-off's ir check alone, ``--only ir``)
+   :header-rows: 1
+
+   * - Figure
+     - record-6
+     - tree-8
+   * - worst drop, either rail
+     - 18.65 mV (2.66%)
+     - 13.31 mV (1.90%)
+   * - worst VDD pin: total, rails (``scripts/drop_levels.py``)
+     - 15.6 mV, 11.6 mV (``clk_trunk_2_6``)
+     - 9.8 mV, 7.1 mV (``clk_trunk_2_6``)
+   * - worst VSS pin: total, rails
+     - 17.5 mV, 13.0 mV (``clk_trunk_2_5`` and its side buffer)
+     - 12.0 mV, 8.3 mV (beside ``clk_tap_2`` in the strip)
+   * - eighth and side buffer at ``clk_trunk_2_5``, VSS rails
+     - 12.2 and 12.2 mV
+     - 6.1 and 7.1 mV
+
+The split by level was measured on the grid netlist of the layout that
+sign-off's ir check wrote (``scripts/grid_netlist.tcl``) with that check's
+currents, at each rail's worst pin and at the 68 buffers of the trunk and
+the taps, whose centres ``scripts/clock_points.py`` reads from the DEF.
+
+The clock report at SS passes every line on tree-8: insertion 364.5 ps, skew
+44.6 ps, registers 341.6 to 364.5 ps (22.9 ps), tap means 354.0 to 358.5 ps
+(4.4 ps), 20 of 20 SRAM leads 30.9 to 35.7 ps, every set and slot branch
+within 5 ps (``clk_early_24``, -6.6 ps on record-6, is now -1.2 ps), 464
+clock buffers. At FF it still misses: tap means 225.3 to 238.8 ps (13.6 ps)
+and 6 of 50 branches 5.6 to 7.7 ps off.
+
+Tap means at FF
+---------------
+
+The FF miss is one tap more than any other: without ``clk_tap_6`` the tap
+means at FF spread 9.1 ps on record-6 and 9.6 ps on tree-8. The arrival at each tap's input and
+the delay of its leaf level, read with a short script on the extracted
+tree-8 layout at both corners, show why:
+
+.. list-table:: Two spine taps against the others (tree-8, ps)
+   :header-rows: 1
+
+   * - Figure
+     - ``clk_tap_6``
+     - ``clk_tap_7``
+     - other 38 taps
+   * - input arrival at SS
+     - 246.8
+     - 246.4
+     - 233.2 to 244.4
+   * - leaf level at SS (tap output to leaf output)
+     - 39.2
+     - 40.1
+     - 34.4 to 52.9
+   * - input arrival at FF
+     - 172.5
+     - 172.1
+     - 159.6 to 169.1
+   * - leaf level at FF
+     - 23.1
+     - 22.8
+     - 19.9 to 27.6
+
+Both taps hang on the eighth ``clk_trunk_2_8`` at (104.0, 149.3) um, 56 and
+65 um from it across the north macro tier, and their inputs come about 9 ps
+after the median tap's at both corners. At SS the routed trim makes up for
+it with short leaf levels, but at FF a leaf level takes 53 to 59% of its SS
+delay while the arrival at the taps' inputs keeps 68 to 70% of its own, so
+the same leaf levels make up for only about 2 ps at FF and the two taps stay
+late. The fix at the cause is in the trunk, not in the trim: an eighth
+nearer the spine taps, or the spine taps on a quarter's net of their own, so
+that their inputs come with the others'. It was not tried in release 1.3.

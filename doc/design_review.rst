@@ -298,7 +298,7 @@ built yet, the row says so.
        buffers.
      - One cell (BUFx16f SLVT) and one placement rule on every branch of a
        trunk level; only the taps and the cells below them are sized.
-     - Clock report at FF and sign-off's hold (record-5): tap means 13.8 ps apart at FF (a miss, listed) against 4.4 ps at SS, since the routed trim sets threshold voltages at SS; sign-off hold met at every corner (record-6); 2,133 hold buffers against 1,921 on release 1.2
+     - Clock report at FF and sign-off's hold (record-5, tree-8): on the release layout tap means 13.6 ps apart at FF (a miss, listed) against 4.4 ps at SS; the trunk levels match, but two spine taps hang 56 and 65 um from their eighth and come about 9 ps late at both corners, which their leaf levels make up for at SS only (``runs/tree-1.rst``); sign-off hold met at every corner (record-7), 1,827 hold buffers against 1,921 on release 1.2
    * - R5
      - moderate
      - Each VDD M5 strap lies midway between two VSS straps, so no buffer
@@ -314,12 +314,12 @@ built yet, the row says so.
        release 1.2 trials ran over a range wider than what was left to save.
      - The logic power goal must hold on the 8-thread release build and on a
        4-thread build of the same commit; a miss on the latter is listed.
-     - Sign-off's power check on both builds (release-1.3, threads-4):
-       the 4-thread build of the release commit gave a final DEF equal byte for byte to the 8-thread release layout, so its logic power is the same 33.43 mW (threads-4)
+     - Sign-off's power check on both builds (record-7, threads-4b):
+       logic power 33.43 mW on the 8-thread release layout and 33.43 mW on the 4-thread build of the same commit (whose final DEF is the same byte for byte), both under 34.10 mW
    * - R7
      - minor
      - Placed before the strip is lifted, the strip's tap would be legalized
        across the line-buffer macro into channel a.
      - The trunk script runs after the lift, and the strip is a tap region.
      - Floorplan check ``strip_clock`` and sign-off's port-register check
-       (record-5): ``strip_clock`` passes (625 registers behind 4 strip taps, no clock cell outside) and fails on a DEF with the strip's first tap moved into channel a; sign-off's port-register check passes (record-6)
+       (record-5): ``strip_clock`` passes (625 registers behind 4 strip taps, no clock cell outside, on record-6's and record-7's layouts) and fails on a DEF with the strip's first tap moved into channel a; sign-off's port-register check passes (record-7)

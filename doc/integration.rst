@@ -30,8 +30,8 @@ release changes the following:
 * The timing models in ``views/`` are new, written from the layout of
   release 1.3, and the clock insertion delay has moved again (section Clock
   insertion), so a top balanced to the models of 1.2 must be balanced again.
-* Power is 91.78 mW in the workload at TT against 93.84 mW (section
-  Power).
+* Power is 91.79 mW in the workload at TT against 93.84 mW (section
+  Power), and the static drop 1.90% on the worse rail (section Power).
 * The clock tree has 464 buffers against 742, and its wire by layer is
   in ``doc/clock_wire_length.rst``.
 * The scan chains are stitched again on the new tree, with the same lengths
@@ -410,8 +410,8 @@ Power
 -----
 
 Every figure below rests on typical, abstract SRAM models and is an
-estimate. Sign-off's power check gives 91.78 mW for the testbench's workload
-at TT and 1.45 GHz on release 1.3 (run record-6), of which the twenty SRAM
+estimate. Sign-off's power check gives 91.79 mW for the testbench's workload
+at TT and 1.45 GHz on release 1.3 (run record-7), of which the twenty SRAM
 macros draw 58.35 mW and the logic 33.43 mW; release 1.2 drew 93.84 mW, the
 logic 35.46 (power-11). Release 1.1 drew 161.0 mW, and
 the 1.1 function's own layout 160.85 mW, of which 122.96 mW in the macros
@@ -430,7 +430,7 @@ of sign-off's power check in the functional mode. Shift has no testbench
 run, so there every net is taken to toggle in half of the cycles, which is an
 estimate, and every clock gate is open on ``scan_en``.
 
-.. list-table:: Power by mode and corner (mW), layout of power-11 (release 1.2; not measured again for release 1.3)
+.. list-table:: Power by mode and corner (mW), release 1.3 layout with record-7's workload activity (release 1.2 in brackets, power-11)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -441,22 +441,25 @@ estimate, and every clock gate is open on ``scan_en``.
      - FF
    * - functional, Liberty power
      - 1.45 GHz
-     - 46.84
-     - 52.09
-     - 62.79
+     - 44.61 (46.84)
+     - 50.06 (52.09)
+     - 60.24 (62.79)
    * - functional, with the 42 mW of fixed macro power
      - 1.45 GHz
-     - 88.8
-     - 94.1
-     - 104.8
+     - 86.6 (88.8)
+     - 92.1 (94.1)
+     - 102.2 (104.8)
    * - scan shift, Liberty power
      - 100 MHz
-     - 17.59
-     - 18.65
-     - 21.68
+     - 16.89 (17.59)
+     - 18.21 (18.65)
+     - 21.15 (21.68)
 
-At TT, 93.84 mW at 0.7 V is about 134 mA a rail, against about 230 mA on
-release 1.1.
+The functional figure at TT lies 0.3 mW above sign-off's 91.79 mW, from the
+same workload activity; the difference was not traced.
+
+At TT, 91.79 mW at 0.7 V is about 131 mA a rail (134 mA on release 1.2),
+against about 230 mA on release 1.1.
 
 The SoC feeds the block from flip-chip bumps 50 um apart per rail, each over a
 16 um pad on the M9 straps. The VDD grid is centered on the die and the VSS
@@ -479,16 +482,21 @@ layout. Release 1.2 keeps the outline and the grid of release 1.0.
      - 41.9, 91.9, 141.9, 191.9
      - 22.7, 72.7, 122.7, 172.7
 
-The static drop of release 1.3 is 2.66% (18.65 mV) on the worse rail
-(record-6), with the worst points at the eighths of the clock trunk
-(*Meissa-CCP specification*, section Power grid). That of release 1.2 was
+The static drop of release 1.3 is 1.90% (13.31 mV) on VSS and 1.39%
+(9.76 mV) on VDD (record-7), with the worst points at clock buffers that
+switch in every cycle: a leaf buffer of the west strip on VSS and an eighth
+of the clock trunk on VDD (*Meissa-CCP specification*, section Power grid;
+maps in ``doc/drop_record-7_VDD.png`` and ``doc/drop_record-7_VSS.png``).
+The first 1.3 layout, with each eighth's side buffer on the same rail
+segment, gave 2.66% (18.65 mV, record-6). That of release 1.2 was
 1.39% (9.7 mV) on VDD and 1.11% (7.8 mV) on VSS (record-4), against the specification's 3% per rail, with the worst
 points at clock buffers of the tree rather than at SRAM supply pins (maps in
 ``doc/drop_record-4_VDD.png`` and ``doc/drop_record-4_VSS.png``). On
 release-1.0 it was 2.34% (16.4 mV) and 1.73% (12.1 mV), with the worst points
 at the supply pins of 256x32 SRAMs. Because the top's own drop adds to the
 block's, the top owner and the block must share the 3% between the two
-levels, which leaves the top 1.61% on VDD and 1.89% on VSS up to the bumps.
+levels; on release 1.3 that leaves the top 1.61% on VDD and 1.10% on VSS up
+to the bumps.
 
 Derates
 -------

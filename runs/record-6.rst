@@ -65,7 +65,10 @@ of cell (``scripts/power_units.py``): flip-flops 10.95 mW, clock buffers
 7.31 (464 cells, 8.57 on release 1.2), repair and port buffers 6.89, other
 logic 5.10, clock gates 3.19 (3.86). A 4-thread build of the same commit
 gave a final DEF equal byte for byte to this one, so sign-off's power check
-on it was not run again (threads-4).
+on it was not run again (threads-4). Later a clean clone of commit 650a705
+built at 4 threads (``make final THREADS=4``) gave the same final DEF as
+release-1.3a, and sign-off's power check on it passed, 4 of 4, with
+91.78 mW and logic 33.43 mW.
 
 Own checks on the same layout
 -----------------------------

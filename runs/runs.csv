@@ -84,3 +84,4 @@ threads-4b,final,,,,48,0,31003,record-7.rst
 release-1.3a,signoff (release bars; commit 650a705),12.8,0.0,9.0,28,0,31034,release-1.3.rst
 ci-dry-13,ci,,,,48,0,31003,release-1.3.rst
 release-1.3,signoff (release bars; commit 50c973f),10.4,0.0,9.0,48,0,31003,release-1.3.rst
+ci-dry-14,ci,,,,48,0,31003,release-1.3.rst

@@ -202,6 +202,20 @@ module ccp
   logic [8:0]              wb_chroma_head_col;
   logic                    wb_luma_hold;
   logic                    wb_chroma_hold;
+  logic [7:0]              wb_luma_stored_all;
+  logic [7:0]              wb_chroma_stored_all;
+  logic                    wb_luma_end_hold;
+  logic                    wb_chroma_end_hold;
+  logic                    wb_luma_aside_end_hold;
+  logic                    wb_chroma_aside_end_hold;
+  logic                    wb_luma_step_aside;
+  logic                    wb_luma_aside;
+  logic [5:0]              wb_luma_aside_ctu;
+  logic                    wb_luma_far;
+  logic                    wb_chroma_step_aside;
+  logic                    wb_chroma_aside;
+  logic [5:0]              wb_chroma_aside_ctu;
+  logic                    wb_chroma_far;
   logic                    copy_valid;
   logic [5:0]              copy_ctu;
   logic                    copy_ready;
@@ -258,6 +272,20 @@ module ccp
     .chroma_head_col     (wb_chroma_head_col),
     .luma_hold           (wb_luma_hold),
     .chroma_hold         (wb_chroma_hold),
+    .luma_stored_all     (wb_luma_stored_all),
+    .chroma_stored_all   (wb_chroma_stored_all),
+    .luma_end_hold       (wb_luma_end_hold),
+    .chroma_end_hold     (wb_chroma_end_hold),
+    .luma_aside_end_hold (wb_luma_aside_end_hold),
+    .chroma_aside_end_hold(wb_chroma_aside_end_hold),
+    .luma_step_aside     (wb_luma_step_aside),
+    .luma_aside          (wb_luma_aside),
+    .luma_aside_ctu      (wb_luma_aside_ctu),
+    .luma_far            (wb_luma_far),
+    .chroma_step_aside   (wb_chroma_step_aside),
+    .chroma_aside        (wb_chroma_aside),
+    .chroma_aside_ctu    (wb_chroma_aside_ctu),
+    .chroma_far          (wb_chroma_far),
     .copy_valid          (copy_valid),
     .copy_ctu            (copy_ctu),
     .copy_ready          (copy_ready),
@@ -383,8 +411,22 @@ module ccp
     .wb_chroma_head_comp(wb_chroma_head_comp),
     .wb_chroma_head_row (wb_chroma_head_row),
     .wb_chroma_head_col (wb_chroma_head_col),
+    .wb_luma_stored_all (wb_luma_stored_all),
+    .wb_chroma_stored_all(wb_chroma_stored_all),
+    .wb_luma_step_aside (wb_luma_step_aside),
+    .wb_luma_aside      (wb_luma_aside),
+    .wb_luma_aside_ctu  (wb_luma_aside_ctu),
+    .wb_luma_far        (wb_luma_far),
+    .wb_chroma_step_aside(wb_chroma_step_aside),
+    .wb_chroma_aside    (wb_chroma_aside),
+    .wb_chroma_aside_ctu(wb_chroma_aside_ctu),
+    .wb_chroma_far      (wb_chroma_far),
     .wb_luma_hold       (wb_luma_hold),
     .wb_chroma_hold     (wb_chroma_hold),
+    .wb_luma_end_hold   (wb_luma_end_hold),
+    .wb_chroma_end_hold (wb_chroma_end_hold),
+    .wb_luma_aside_end_hold(wb_luma_aside_end_hold),
+    .wb_chroma_aside_end_hold(wb_chroma_aside_end_hold),
     .copy_valid         (copy_valid),
     .copy_ctu           (copy_ctu),
     .copy_ready         (copy_ready),

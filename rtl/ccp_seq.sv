@@ -33,8 +33,22 @@ module ccp_seq
   input  logic                    wb_chroma_head_comp,
   input  logic [5:0]              wb_chroma_head_row,
   input  logic [8:0]              wb_chroma_head_col,
+  input  logic [7:0]              wb_luma_stored_all,
+  input  logic [7:0]              wb_chroma_stored_all,
+  input  logic                    wb_luma_step_aside,
+  input  logic                    wb_luma_aside,
+  input  logic [5:0]              wb_luma_aside_ctu,
+  input  logic                    wb_luma_far,
+  input  logic                    wb_chroma_step_aside,
+  input  logic                    wb_chroma_aside,
+  input  logic [5:0]              wb_chroma_aside_ctu,
+  input  logic                    wb_chroma_far,
   output logic                    wb_luma_hold,
   output logic                    wb_chroma_hold,
+  output logic                    wb_luma_end_hold,
+  output logic                    wb_chroma_end_hold,
+  output logic                    wb_luma_aside_end_hold,
+  output logic                    wb_chroma_aside_end_hold,
   output logic                    copy_valid,
   output logic [5:0]              copy_ctu,
   input  logic                    copy_ready,
@@ -330,6 +344,18 @@ module ccp_seq
   logic [ENTRIES-1:0] end_line_wait [2];
   logic [1:0]         end_luma_drained;
   logic [1:0]         end_chroma_drained;
+  logic [1:0]         end_luma_skip;
+  logic [1:0]         end_chroma_skip;
+  logic [1:0]         end_luma_passed;
+  logic [1:0]         end_chroma_passed;
+  logic [1:0]         end_luma_passed_now;
+  logic [1:0]         end_chroma_passed_now;
+  logic [1:0]         end_luma_aside_after;
+  logic [1:0]         end_chroma_aside_after;
+  logic [1:0]         luma_end_hits;
+  logic [1:0]         chroma_end_hits;
+  logic [1:0]         luma_aside_end_hits;
+  logic [1:0]         chroma_aside_end_hits;
   logic               end_write;
   logic               end_read;
   logic [1:0]         end_count;
@@ -363,10 +389,27 @@ module ccp_seq
     logic       push;
     logic [7:0] luma_margin;
     logic [7:0] chroma_margin;
+    logic [7:0] luma_skip_margin;
+    logic [7:0] chroma_skip_margin;
 
     assign push = command_end & (end_write == s);
     assign luma_margin = wb_luma_stored - end_luma_count[s];
     assign chroma_margin = wb_chroma_stored - end_chroma_count[s];
+
+    // The head has passed the CTU_END once its index reaches the count taken with it; the
+    // index grows by one at most, so the sticky flag never misses it.
+    assign end_luma_passed_now[s] = end_luma_passed[s] | (wb_luma_head_index == end_luma_count[s]);
+    assign end_chroma_passed_now[s] = end_chroma_passed[s] | (wb_chroma_head_index == end_chroma_count[s]);
+
+    // bottom-row beats of this column accepted after its CTU_END wait for the copy
+    assign luma_end_hits[s] = end_valid[s] & end_luma_passed_now[s] & (end_ctu[s] == wb_luma_head_col[8:3]);
+    assign chroma_end_hits[s] = end_valid[s] & end_chroma_passed_now[s] & (end_ctu[s] == wb_chroma_head_col[8:3]);
+    assign luma_aside_end_hits[s] = end_valid[s] & end_luma_aside_after[s] & (end_ctu[s] == wb_luma_aside_ctu);
+    assign chroma_aside_end_hits[s] = end_valid[s] & end_chroma_aside_after[s] & (end_ctu[s] == wb_chroma_aside_ctu);
+
+    // every beat before the CTU_END is stored but a set-aside one of another column
+    assign luma_skip_margin = wb_luma_stored_all - end_luma_count[s] + 8'd1;
+    assign chroma_skip_margin = wb_chroma_stored_all - end_chroma_count[s] + 8'd1;
 
     always_ff @(posedge clk) begin
       if (push) begin
@@ -383,11 +426,23 @@ module ccp_seq
         end_line_wait[s] <= '0;
         end_luma_drained[s] <= 1'b0;
         end_chroma_drained[s] <= 1'b0;
+        end_luma_skip[s] <= 1'b0;
+        end_chroma_skip[s] <= 1'b0;
+        end_luma_passed[s] <= 1'b0;
+        end_chroma_passed[s] <= 1'b0;
+        end_luma_aside_after[s] <= 1'b0;
+        end_chroma_aside_after[s] <= 1'b0;
       end else if (push) begin
         end_valid[s] <= 1'b1;
         end_line_wait[s] <= line_readers;
         end_luma_drained[s] <= luma_all_stored;
         end_chroma_drained[s] <= chroma_all_stored;
+        end_luma_skip[s] <= 1'b0;
+        end_chroma_skip[s] <= 1'b0;
+        end_luma_passed[s] <= 1'b0;
+        end_chroma_passed[s] <= 1'b0;
+        end_luma_aside_after[s] <= 1'b0;
+        end_chroma_aside_after[s] <= 1'b0;
       end else if (end_valid[s]) begin
         if (copy_fire & (end_read == s)) begin
           end_valid[s] <= 1'b0;
@@ -395,12 +450,30 @@ module ccp_seq
         end_line_wait[s] <= end_line_wait[s] & ~fetch_finished;
         end_luma_drained[s] <= end_luma_drained[s] | ~luma_margin[7];
         end_chroma_drained[s] <= end_chroma_drained[s] | ~chroma_margin[7];
+        end_luma_skip[s] <= end_luma_skip[s] | (wb_luma_aside & (wb_luma_aside_ctu != end_ctu[s]) & ~end_luma_aside_after[s] & ~luma_skip_margin[7]);
+        end_chroma_skip[s] <= end_chroma_skip[s] | (wb_chroma_aside & (wb_chroma_aside_ctu != end_ctu[s]) & ~end_chroma_aside_after[s] & ~chroma_skip_margin[7]);
+        end_luma_passed[s] <= end_luma_passed_now[s];
+        end_chroma_passed[s] <= end_chroma_passed_now[s];
+        if (wb_luma_step_aside) begin
+          end_luma_aside_after[s] <= end_luma_passed_now[s];
+        end
+        if (wb_chroma_step_aside) begin
+          end_chroma_aside_after[s] <= end_chroma_passed_now[s];
+        end
       end
     end
   end
 
-  // A bottom-row beat of the next CTU that waits for this copy holds back every later beat of
-  // its port, so the copy is sent once the beats before that one are stored. The test is
+  assign wb_luma_end_hold = |luma_end_hits;
+  assign wb_chroma_end_hold = |chroma_end_hits;
+  assign wb_luma_aside_end_hold = |luma_aside_end_hits;
+  assign wb_chroma_aside_end_hold = |chroma_aside_end_hits;
+
+  // A bottom-row beat of another column that waits at the head of its port for a copy alone,
+  // or a head held because too many beats went past a set-aside one, holds back the beats
+  // behind it, so the copy is sent once every beat before the head is stored, a set-aside one
+  // of another column apart. A head that a start still holds is not passed over, since it
+  // steps aside once released and the owner's beats behind it must reach the copy. The test is
   // registered and dropped whenever the oldest slot changes.
   assign copy_ctu = end_ctu[end_read];
 
@@ -409,15 +482,15 @@ module ccp_seq
       luma_owner_wait <= 1'b0;
       chroma_owner_wait <= 1'b0;
     end else begin
-      luma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_luma_head_valid & (wb_luma_head_row == 7'd127) & (wb_luma_head_col[8:3] != copy_ctu) & (wb_luma_stored == wb_luma_head_index);
-      chroma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_chroma_head_valid & (wb_chroma_head_row == 6'd63) & (wb_chroma_head_col[8:3] != copy_ctu) & (wb_chroma_stored == wb_chroma_head_index);
+      luma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_luma_head_valid & (((wb_luma_head_row == 7'd127) & (wb_luma_head_col[8:3] != copy_ctu) & ~wb_luma_hold) | wb_luma_far) & (wb_luma_stored_all == wb_luma_head_index - {7'd0, wb_luma_aside}) & (~wb_luma_aside | (wb_luma_aside_ctu != copy_ctu) | end_luma_aside_after[end_read]);
+      chroma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_chroma_head_valid & (((wb_chroma_head_row == 6'd63) & (wb_chroma_head_col[8:3] != copy_ctu) & ~wb_chroma_hold) | wb_chroma_far) & (wb_chroma_stored_all == wb_chroma_head_index - {7'd0, wb_chroma_aside}) & (~wb_chroma_aside | (wb_chroma_aside_ctu != copy_ctu) | end_chroma_aside_after[end_read]);
     end
   end
 
   // The copy writes the line banks in fixed cycles, so it overlaps only a fetch that reads none
   // of them (y > 0). A fetch offered in the same cycle waits for the copy.
   assign neighbor_clear = fetch_ready | ~fetch_top_edge;
-  assign copy_valid = end_valid[end_read] & ~(|end_line_wait[end_read]) & (end_luma_drained[end_read] | luma_owner_wait) & (end_chroma_drained[end_read] | chroma_owner_wait) & neighbor_clear;
+  assign copy_valid = end_valid[end_read] & ~(|end_line_wait[end_read]) & (end_luma_drained[end_read] | end_luma_skip[end_read] | luma_owner_wait) & (end_chroma_drained[end_read] | end_chroma_skip[end_read] | chroma_owner_wait) & neighbor_clear;
 
   assign fetch_info.comp = fetch_new ? command[61] : entry_comp[fetch_pointer];
   assign fetch_info.mode = fetch_new ? command_mode : entry_mode[fetch_pointer];

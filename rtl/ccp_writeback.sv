@@ -24,9 +24,11 @@ module ccp_writeback
   output logic                    rec_chroma_ready,
   output logic [7:0]              luma_accepted,
   output logic [7:0]              luma_stored,
+  output logic [7:0]              luma_stored_all,
   output logic [7:0]              luma_head_index,
   output logic [7:0]              chroma_accepted,
   output logic [7:0]              chroma_stored,
+  output logic [7:0]              chroma_stored_all,
   output logic [7:0]              chroma_head_index,
   output logic                    luma_head_valid,
   output logic [6:0]              luma_head_row,
@@ -37,6 +39,18 @@ module ccp_writeback
   output logic [8:0]              chroma_head_col,
   input  logic                    luma_hold,
   input  logic                    chroma_hold,
+  input  logic                    luma_end_hold,
+  input  logic                    chroma_end_hold,
+  input  logic                    luma_aside_end_hold,
+  input  logic                    chroma_aside_end_hold,
+  output logic                    luma_step_aside,
+  output logic                    luma_aside,
+  output logic [5:0]              luma_aside_ctu,
+  output logic                    luma_far,
+  output logic                    chroma_step_aside,
+  output logic                    chroma_aside,
+  output logic [5:0]              chroma_aside_ctu,
+  output logic                    chroma_far,
   input  logic                    copy_valid,
   input  logic [5:0]              copy_ctu,
   output logic                    copy_ready,
@@ -73,21 +87,49 @@ module ccp_writeback
 
   // Each skid buffer is a ring of two entries that take the pins whenever ready is high, so
   // neither the pins nor a pop reach a clock gate; the head is the entry at the read pointer.
+  // A bottom-row beat that waits for a copy steps aside: it keeps its entry, the pointers
+  // skip it, and the other entry carries the port's later beats until it leaves.
 
   // luma skid buffer
   logic         luma_ready;
   logic         luma_in_fire;
   logic         luma_pop;
+  logic         luma_head_pop;
+  logic         luma_aside_pop;
+  logic         luma_aside_go;
+  logic         luma_head_wait;
+  logic         luma_aside_wait;
+  logic         luma_aside_pending;
   logic [1:0]   luma_entry_valid;
   logic         luma_write;
   logic         luma_read;
   logic         luma_read_next;
+  logic         luma_write_next;
+  logic         luma_head_leaves;
+  logic [1:0]   luma_ring_valid;
+  logic         luma_write_stay;
+  logic         luma_write_move;
+  logic         luma_other_kept;
+  logic         luma_aside_next;
+  logic         luma_aside_entry;
+  logic         luma_aside_entry_next;
+  logic         luma_source;
+  logic [7:0]   luma_aside_index;
+  logic [7:0]   luma_aside_index_next;
+  logic [2:0]   luma_aside_segment;
+  logic [7:0]   luma_aside_mark;
+  logic         luma_aside_pending_next;
+  logic [7:0]   luma_stored_next;
+  logic [7:0]   luma_stored_all_next;
+  logic [7:0]   luma_aside_distance;
   logic [159:0] luma_entry_data [2];
   logic [15:0]  luma_entry_mask [2];
   logic [6:0]   luma_entry_row [2];
   logic [8:0]   luma_entry_col [2];
-  logic [159:0] luma_head_data;
-  logic [15:0]  luma_head_mask;
+  logic [159:0] luma_pop_data;
+  logic [15:0]  luma_pop_mask;
+  logic [6:0]   luma_pop_row;
+  logic [8:0]   luma_pop_col;
   logic [1:0]   luma_entry_valid_next;
 
   // Ready falls in the first cycle of a reset, so that no beat is taken and then dropped. The
@@ -120,24 +162,38 @@ module ccp_writeback
     assign luma_entry_mask[i] = mask;
     assign luma_entry_row[i] = row;
     assign luma_entry_col[i] = col;
-    assign luma_entry_valid_next[i] = (luma_entry_valid[i] & ~(luma_pop & (luma_read == i))) | (luma_in_fire & (luma_write == i));
+    assign luma_entry_valid_next[i] = (luma_entry_valid[i] & ~(luma_head_pop & (luma_read == i)) & ~(luma_aside_pop & (luma_aside_entry == i))) | (luma_in_fire & (luma_write == i));
   end
 
-  assign luma_head_data = luma_entry_data[luma_read];
-  assign luma_head_mask = luma_entry_mask[luma_read];
-  assign luma_read_next = luma_read ^ luma_pop;
+  // Pointers: while a beat stands aside both point at the other entry, and when it leaves the
+  // write pointer takes the free entry. The read pointer moves only when the head pops or
+  // steps aside with no beat aside, which keeps the start holds short of the head copies. The
+  // write pointer is chosen late by the port's valid, which arrives with the input budget of
+  // the port.
+  assign luma_head_leaves = ~luma_aside & luma_head_valid & ~luma_hold & (luma_head_wait ? ~luma_aside_pending : ~(&luma_ring_valid));
+  assign luma_other_kept = luma_entry_valid[~luma_aside_entry] & ~(luma_head_pop & (luma_read != luma_aside_entry));
+  assign luma_aside_next = (luma_aside & ~luma_aside_pop) | luma_step_aside;
+  assign luma_aside_entry_next = luma_step_aside ? luma_read : luma_aside_entry;
+  assign luma_read_next = luma_read ^ luma_head_leaves;
+  assign luma_write_stay = luma_aside_next ? ~luma_aside_entry_next : (luma_aside ? (luma_aside_entry ^ ~luma_other_kept) : luma_write);
+  assign luma_write_move = luma_aside_next ? ~luma_aside_entry_next : (luma_aside ? luma_aside_entry : ~luma_write);
+  assign luma_write_next = luma_in_fire ? luma_write_move : luma_write_stay;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       luma_entry_valid <= 2'b00;
       luma_write <= 1'b0;
       luma_read <= 1'b0;
+      luma_aside <= 1'b0;
+      luma_aside_entry <= 1'b0;
       luma_head_valid <= 1'b0;
       luma_ready <= 1'b0;
     end else begin
       luma_entry_valid <= luma_entry_valid_next;
-      luma_write <= luma_write ^ luma_in_fire;
+      luma_write <= luma_write_next;
       luma_read <= luma_read_next;
+      luma_aside <= luma_aside_next;
+      luma_aside_entry <= luma_aside_entry_next;
       luma_head_valid <= luma_entry_valid_next[luma_read_next];
       luma_ready <= ~(&luma_entry_valid_next);
     end
@@ -149,21 +205,55 @@ module ccp_writeback
     luma_head_col <= (luma_ready & (luma_write == luma_read_next)) ? rec_luma_col : luma_entry_col[luma_read_next];
   end
 
+  // the beat that leaves, the set-aside one first
+  assign luma_source = luma_aside_go ? luma_aside_entry : luma_read;
+  assign luma_pop_data = luma_entry_data[luma_source];
+  assign luma_pop_mask = luma_entry_mask[luma_source];
+  assign luma_pop_row = luma_aside_go ? 7'd127 : luma_head_row;
+  assign luma_pop_col = luma_aside_go ? {luma_aside_ctu, luma_aside_segment} : luma_head_col;
+
   // chroma skid buffer
   logic        chroma_ready;
   logic        chroma_in_fire;
   logic        chroma_pop;
+  logic        chroma_head_pop;
+  logic        chroma_aside_pop;
+  logic        chroma_aside_go;
+  logic        chroma_head_wait;
+  logic        chroma_aside_wait;
+  logic        chroma_aside_pending;
   logic [1:0]  chroma_entry_valid;
   logic        chroma_write;
   logic        chroma_read;
   logic        chroma_read_next;
+  logic        chroma_write_next;
+  logic        chroma_head_leaves;
+  logic [1:0]  chroma_ring_valid;
+  logic        chroma_write_stay;
+  logic        chroma_write_move;
+  logic        chroma_other_kept;
+  logic        chroma_aside_next;
+  logic        chroma_aside_entry;
+  logic        chroma_aside_entry_next;
+  logic        chroma_source;
+  logic [7:0]  chroma_aside_index;
+  logic [7:0]  chroma_aside_index_next;
+  logic [2:0]  chroma_aside_segment;
+  logic [7:0]  chroma_aside_mark;
+  logic        chroma_aside_pending_next;
+  logic [7:0]  chroma_stored_next;
+  logic [7:0]  chroma_stored_all_next;
+  logic [7:0]  chroma_aside_distance;
   logic [79:0] chroma_entry_data [2];
   logic [7:0]  chroma_entry_mask [2];
   logic        chroma_entry_comp [2];
   logic [5:0]  chroma_entry_row [2];
   logic [8:0]  chroma_entry_col [2];
-  logic [79:0] chroma_head_data;
-  logic [7:0]  chroma_head_mask;
+  logic [79:0] chroma_pop_data;
+  logic [7:0]  chroma_pop_mask;
+  logic        chroma_pop_comp;
+  logic [5:0]  chroma_pop_row;
+  logic [8:0]  chroma_pop_col;
   logic [1:0]  chroma_entry_valid_next;
 
   // Ready falls in the first cycle of a reset, so that no beat is taken and then dropped. The
@@ -199,24 +289,33 @@ module ccp_writeback
     assign chroma_entry_comp[i] = comp;
     assign chroma_entry_row[i] = row;
     assign chroma_entry_col[i] = col;
-    assign chroma_entry_valid_next[i] = (chroma_entry_valid[i] & ~(chroma_pop & (chroma_read == i))) | (chroma_in_fire & (chroma_write == i));
+    assign chroma_entry_valid_next[i] = (chroma_entry_valid[i] & ~(chroma_head_pop & (chroma_read == i)) & ~(chroma_aside_pop & (chroma_aside_entry == i))) | (chroma_in_fire & (chroma_write == i));
   end
 
-  assign chroma_head_data = chroma_entry_data[chroma_read];
-  assign chroma_head_mask = chroma_entry_mask[chroma_read];
-  assign chroma_read_next = chroma_read ^ chroma_pop;
+  assign chroma_head_leaves = ~chroma_aside & chroma_head_valid & ~chroma_hold & (chroma_head_wait ? ~chroma_aside_pending : ~(&chroma_ring_valid));
+  assign chroma_other_kept = chroma_entry_valid[~chroma_aside_entry] & ~(chroma_head_pop & (chroma_read != chroma_aside_entry));
+  assign chroma_aside_next = (chroma_aside & ~chroma_aside_pop) | chroma_step_aside;
+  assign chroma_aside_entry_next = chroma_step_aside ? chroma_read : chroma_aside_entry;
+  assign chroma_read_next = chroma_read ^ chroma_head_leaves;
+  assign chroma_write_stay = chroma_aside_next ? ~chroma_aside_entry_next : (chroma_aside ? (chroma_aside_entry ^ ~chroma_other_kept) : chroma_write);
+  assign chroma_write_move = chroma_aside_next ? ~chroma_aside_entry_next : (chroma_aside ? chroma_aside_entry : ~chroma_write);
+  assign chroma_write_next = chroma_in_fire ? chroma_write_move : chroma_write_stay;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       chroma_entry_valid <= 2'b00;
       chroma_write <= 1'b0;
       chroma_read <= 1'b0;
+      chroma_aside <= 1'b0;
+      chroma_aside_entry <= 1'b0;
       chroma_head_valid <= 1'b0;
       chroma_ready <= 1'b0;
     end else begin
       chroma_entry_valid <= chroma_entry_valid_next;
-      chroma_write <= chroma_write ^ chroma_in_fire;
+      chroma_write <= chroma_write_next;
       chroma_read <= chroma_read_next;
+      chroma_aside <= chroma_aside_next;
+      chroma_aside_entry <= chroma_aside_entry_next;
       chroma_head_valid <= chroma_entry_valid_next[chroma_read_next];
       chroma_ready <= ~(&chroma_entry_valid_next);
     end
@@ -228,35 +327,117 @@ module ccp_writeback
     chroma_head_col <= (chroma_ready & (chroma_write == chroma_read_next)) ? rec_chroma_col : chroma_entry_col[chroma_read_next];
   end
 
-  // bottom-row owner
+  assign chroma_source = chroma_aside_go ? chroma_aside_entry : chroma_read;
+  assign chroma_pop_data = chroma_entry_data[chroma_source];
+  assign chroma_pop_mask = chroma_entry_mask[chroma_source];
+  assign chroma_pop_comp = chroma_aside_go ? chroma_entry_comp[chroma_aside_entry] : chroma_head_comp;
+  assign chroma_pop_row = chroma_aside_go ? 6'd63 : chroma_head_row;
+  assign chroma_pop_col = chroma_aside_go ? {chroma_aside_ctu, chroma_aside_segment} : chroma_head_col;
+
+  // Bottom-row owner: the CTU column that last wrote luma row 127 or chroma row 63, until its
+  // CTU_END has copied them. A bottom-row beat waits while another column owns the rows, and
+  // a beat of the column whose copy is pending waits for that copy (the sequencer tells those
+  // accepted after the CTU_END), so the copy reads exactly the beats before its CTU_END.
   logic       owner_valid;
   logic [5:0] owner_ctu;
   logic       luma_bottom;
   logic       chroma_bottom;
-  logic       luma_owner_block;
-  logic       chroma_owner_block;
   logic       copy_finish;
   logic [5:0] copy_ctu_held;
+  logic       copy_busy;
 
   assign luma_bottom = luma_head_row == 7'd127;
   assign chroma_bottom = chroma_head_row == 6'd63;
-  assign luma_owner_block = luma_bottom & owner_valid & (owner_ctu != luma_head_col[8:3]);
 
-  // With no owner, a luma beat of another CTU at the head goes first and takes the rows.
-  assign chroma_owner_block = chroma_bottom & (owner_valid ? (owner_ctu != chroma_head_col[8:3]) : (luma_head_valid & luma_bottom & (luma_head_col[8:3] != chroma_head_col[8:3])));
+  assign luma_head_wait = luma_bottom & ((owner_valid & (owner_ctu != luma_head_col[8:3])) | luma_end_hold | (copy_busy & (copy_ctu_held == luma_head_col[8:3])));
+  assign luma_aside_wait = (owner_valid & (owner_ctu != luma_aside_ctu)) | luma_aside_end_hold | (copy_busy & (copy_ctu_held == luma_aside_ctu));
+
+  // With no owner, a luma bottom-row beat of another column goes first and takes the rows.
+  logic chroma_head_owner_block;
+  logic chroma_aside_owner_block;
+
+  assign chroma_head_owner_block = owner_valid ? (owner_ctu != chroma_head_col[8:3]) : ((luma_head_valid & luma_bottom & (luma_head_col[8:3] != chroma_head_col[8:3])) | (luma_aside & (luma_aside_ctu != chroma_head_col[8:3])));
+  assign chroma_aside_owner_block = owner_valid ? (owner_ctu != chroma_aside_ctu) : ((luma_head_valid & luma_bottom & (luma_head_col[8:3] != chroma_aside_ctu)) | (luma_aside & (luma_aside_ctu != chroma_aside_ctu)));
+  assign chroma_head_wait = chroma_bottom & (chroma_head_owner_block | chroma_end_hold | (copy_busy & (copy_ctu_held == chroma_head_col[8:3])));
+  assign chroma_aside_wait = chroma_aside_owner_block | chroma_aside_end_hold | (copy_busy & (copy_ctu_held == chroma_aside_ctu));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       owner_valid <= 1'b0;
       owner_ctu <= 6'd0;
-    end else if (luma_pop & luma_bottom) begin
+    end else if (luma_pop & (luma_pop_row == 7'd127)) begin
       owner_valid <= 1'b1;
-      owner_ctu <= luma_head_col[8:3];
-    end else if (chroma_pop & chroma_bottom) begin
+      owner_ctu <= luma_pop_col[8:3];
+    end else if (chroma_pop & (chroma_pop_row == 6'd63)) begin
       owner_valid <= 1'b1;
-      owner_ctu <= chroma_head_col[8:3];
+      owner_ctu <= chroma_pop_col[8:3];
     end else if (copy_finish & (owner_ctu == copy_ctu_held)) begin
       owner_valid <= 1'b0;
+    end
+  end
+
+  // Set-aside beats. A beat steps aside once no start holds its word, and leaves ahead of the
+  // head once its copy is done. Beats are stored in order apart from it, so the stored count
+  // that starts and copies read stops at its index until it is in its bank. Past 63 beats
+  // behind it the port holds, which keeps every count difference within 8 bits.
+  assign luma_step_aside = luma_head_valid & luma_head_wait & ~luma_hold & ~luma_aside & ~luma_aside_pending;
+  assign luma_aside_go = luma_aside & ~luma_aside_wait;
+  assign luma_aside_distance = luma_head_index - luma_aside_index;
+  assign luma_far = luma_aside & luma_aside_distance[6];
+
+  assign chroma_step_aside = chroma_head_valid & chroma_head_wait & ~chroma_hold & ~chroma_aside & ~chroma_aside_pending;
+  assign chroma_aside_go = chroma_aside & ~chroma_aside_wait;
+  assign chroma_aside_distance = chroma_head_index - chroma_aside_index;
+  assign chroma_far = chroma_aside & chroma_aside_distance[6];
+
+  always_ff @(posedge clk) begin
+    if (luma_step_aside) begin
+      luma_aside_index <= luma_aside_index_next;
+      luma_aside_ctu <= luma_head_col[8:3];
+      luma_aside_segment <= luma_head_col[2:0];
+    end
+    if (luma_aside_pop) begin
+      luma_aside_mark <= luma_head_index;
+    end
+    if (chroma_step_aside) begin
+      chroma_aside_index <= chroma_aside_index_next;
+      chroma_aside_ctu <= chroma_head_col[8:3];
+      chroma_aside_segment <= chroma_head_col[2:0];
+    end
+    if (chroma_aside_pop) begin
+      chroma_aside_mark <= chroma_head_index;
+    end
+  end
+
+  // Stored counts: all beats, and those in acceptance order. No more beats are stored than
+  // have left the head, so in the cycle a beat steps aside the count in order is the whole
+  // count, and the new index is needed only from the next cycle.
+  logic [7:0] luma_all_margin;
+  logic [7:0] luma_mark_margin;
+  logic [7:0] chroma_all_margin;
+  logic [7:0] chroma_mark_margin;
+
+  assign luma_stored_all_next = luma_stored_all + {3'd0, merge_stored_beats[0]};
+  assign luma_mark_margin = luma_stored_all_next - luma_aside_mark;
+  assign luma_aside_pending_next = luma_aside_pop | (luma_aside_pending & luma_mark_margin[7]);
+  assign luma_aside_index_next = luma_step_aside ? luma_head_index : luma_aside_index;
+  assign luma_all_margin = luma_stored_all_next - luma_aside_index;
+  assign luma_stored_next = ((luma_aside | luma_aside_pending_next) & ~luma_all_margin[7]) ? luma_aside_index : luma_stored_all_next;
+
+  assign chroma_stored_all_next = chroma_stored_all + {3'd0, merge_stored_beats[1]};
+  assign chroma_mark_margin = chroma_stored_all_next - chroma_aside_mark;
+  assign chroma_aside_pending_next = chroma_aside_pop | (chroma_aside_pending & chroma_mark_margin[7]);
+  assign chroma_aside_index_next = chroma_step_aside ? chroma_head_index : chroma_aside_index;
+  assign chroma_all_margin = chroma_stored_all_next - chroma_aside_index;
+  assign chroma_stored_next = ((chroma_aside | chroma_aside_pending_next) & ~chroma_all_margin[7]) ? chroma_aside_index : chroma_stored_all_next;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      luma_aside_pending <= 1'b0;
+      chroma_aside_pending <= 1'b0;
+    end else begin
+      luma_aside_pending <= luma_aside_pending_next;
+      chroma_aside_pending <= chroma_aside_pending_next;
     end
   end
 
@@ -271,21 +452,23 @@ module ccp_writeback
   logic [1:0][159:0]      merge_read_data;
   logic [BANKS-1:0]       copy_req;
 
-  assign beat_valid[0] = luma_head_valid;
-  assign beat_go[0] = ~luma_hold & ~luma_owner_block;
-  assign beat_bank[0] = BANKS'(1) << {luma_head_row[0], luma_head_col[0]};
-  assign beat_address[0] = {luma_head_row[6:1], luma_head_col[2:1]};
-  assign beat_data[0] = luma_head_data;
-  assign beat_mask[0] = luma_head_mask;
+  assign beat_valid[0] = luma_aside_go | luma_head_valid;
+  assign beat_go[0] = luma_aside_go | (~luma_hold & ~luma_head_wait & ~luma_far);
+  assign beat_bank[0] = BANKS'(1) << {luma_pop_row[0], luma_pop_col[0]};
+  assign beat_address[0] = {luma_pop_row[6:1], luma_pop_col[2:1]};
+  assign beat_data[0] = luma_pop_data;
+  assign beat_mask[0] = luma_pop_mask;
 
-  assign beat_valid[1] = chroma_head_valid;
-  assign beat_go[1] = ~chroma_hold & ~chroma_owner_block;
-  assign beat_bank[1] = chroma_head_comp ? BANKS'(1 << BANK_CTU_CR) : BANKS'(1 << BANK_CTU_CB);
-  assign beat_address[1] = {chroma_head_row, chroma_head_col[2:1]};
-  assign beat_data[1] = chroma_head_col[0] ? {chroma_head_data, 80'd0} : {80'd0, chroma_head_data};
-  assign beat_mask[1] = chroma_head_col[0] ? {chroma_head_mask, 8'd0} : {8'd0, chroma_head_mask};
+  assign beat_valid[1] = chroma_aside_go | chroma_head_valid;
+  assign beat_go[1] = chroma_aside_go | (~chroma_hold & ~chroma_head_wait & ~chroma_far);
+  assign beat_bank[1] = chroma_pop_comp ? BANKS'(1 << BANK_CTU_CR) : BANKS'(1 << BANK_CTU_CB);
+  assign beat_address[1] = {chroma_pop_row, chroma_pop_col[2:1]};
+  assign beat_data[1] = chroma_pop_col[0] ? {chroma_pop_data, 80'd0} : {80'd0, chroma_pop_data};
+  assign beat_mask[1] = chroma_pop_col[0] ? {chroma_pop_mask, 8'd0} : {8'd0, chroma_pop_mask};
 
   assign luma_pop = beat_pop[0];
+  assign luma_aside_pop = luma_pop & luma_aside_go;
+  assign luma_head_pop = luma_pop & ~luma_aside_go;
 
   // merge reads come back on the channel read buses
   assign merge_luma_select = merge_bank[0][BANK_CTU_LUMA +: 4];
@@ -293,6 +476,8 @@ module ccp_writeback
   assign merge_read_data[0] = merge_luma_word;
   assign merge_read_data[1] = merge_chroma_word;
   assign chroma_pop = beat_pop[1];
+  assign chroma_aside_pop = chroma_pop & chroma_aside_go;
+  assign chroma_head_pop = chroma_pop & ~chroma_aside_go;
 
   // Popped beats wait in a ring of two beat registers before they meet the merge register, so
   // that the hold and the bank grant never decide in the same cycle.
@@ -338,6 +523,11 @@ module ccp_writeback
 
     // beat ring; its entries follow the head while they are free, so a pop only sets a valid bit
     assign beat_pop[p] = beat_valid[p] & beat_go[p] & ~(&ring_valid);
+    if (p == 0) begin : g_luma_ring
+      assign luma_ring_valid = ring_valid;
+    end else begin : g_chroma_ring
+      assign chroma_ring_valid = ring_valid;
+    end
 
     for (genvar i = 0; i < 2; i++) begin : g_ring
       logic             ring_clk;
@@ -486,29 +676,32 @@ module ccp_writeback
 
   assign luma_head_index_next = luma_head_index + 8'd1;
   assign chroma_head_index_next = chroma_head_index + 8'd1;
-  assign luma_accepted = luma_head_index + {7'd0, luma_entry_valid[0]} + {7'd0, luma_entry_valid[1]};
-  assign chroma_accepted = chroma_head_index + {7'd0, chroma_entry_valid[0]} + {7'd0, chroma_entry_valid[1]};
+  assign luma_accepted = luma_head_index + {7'd0, luma_entry_valid[0]} + {7'd0, luma_entry_valid[1]} - {7'd0, luma_aside};
+  assign chroma_accepted = chroma_head_index + {7'd0, chroma_entry_valid[0]} + {7'd0, chroma_entry_valid[1]} - {7'd0, chroma_aside};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       luma_head_index <= 8'd0;
       luma_stored <= 8'd0;
+      luma_stored_all <= 8'd0;
       chroma_head_index <= 8'd0;
       chroma_stored <= 8'd0;
+      chroma_stored_all <= 8'd0;
     end else begin
-      if (luma_pop) begin
+      if (luma_head_pop | luma_step_aside) begin
         luma_head_index <= luma_head_index_next;
       end
-      if (chroma_pop) begin
+      if (chroma_head_pop | chroma_step_aside) begin
         chroma_head_index <= chroma_head_index_next;
       end
-      luma_stored <= luma_stored + {3'd0, merge_stored_beats[0]};
-      chroma_stored <= chroma_stored + {3'd0, merge_stored_beats[1]};
+      luma_stored <= luma_stored_next;
+      luma_stored_all <= luma_stored_all_next;
+      chroma_stored <= chroma_stored_next;
+      chroma_stored_all <= chroma_stored_all_next;
     end
   end
 
   // CTU_END copy: luma row 127 then Cb and Cr row 63, one read a cycle
-  logic       copy_busy;
   logic [4:0] copy_item;
   logic       copy_stage1_valid;
   logic [3:0] copy_stage1_item;
@@ -612,19 +805,19 @@ module ccp_writeback
       luma_store_write <= 1'b0;
       chroma_store_write <= 1'b0;
     end else begin
-      luma_store_write <= luma_pop & (luma_head_col[2:0] == 3'd7) & luma_head_mask[15];
-      chroma_store_write <= chroma_pop & (chroma_head_col[2:0] == 3'd7) & chroma_head_mask[7];
+      luma_store_write <= luma_pop & (luma_pop_col[2:0] == 3'd7) & luma_pop_mask[15];
+      chroma_store_write <= chroma_pop & (chroma_pop_col[2:0] == 3'd7) & chroma_pop_mask[7];
     end
   end
 
   always_ff @(posedge clk) begin
-    luma_store_write_set <= luma_head_col[3];
-    luma_store_write_row <= luma_head_row;
-    luma_store_write_sample <= luma_head_data[159:150];
-    chroma_store_write_comp <= chroma_head_comp;
-    chroma_store_write_set <= chroma_head_col[3];
-    chroma_store_write_row <= chroma_head_row;
-    chroma_store_write_sample <= chroma_head_data[79:70];
+    luma_store_write_set <= luma_pop_col[3];
+    luma_store_write_row <= luma_pop_row;
+    luma_store_write_sample <= luma_pop_data[159:150];
+    chroma_store_write_comp <= chroma_pop_comp;
+    chroma_store_write_set <= chroma_pop_col[3];
+    chroma_store_write_row <= chroma_pop_row;
+    chroma_store_write_sample <= chroma_pop_data[79:70];
   end
 
   // Left-column store; its contents are kept through a core reset, so its gates leave the reset out.

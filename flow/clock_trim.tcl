@@ -151,9 +151,15 @@ utl::info FLW 978 [format "register spread: %d of %d register drivers stepped to
   $stepped [llength $register_drivers] $register_mean]
 
 # SRAM leads
+# A shorter lead takes hold time from every input of the macro, a longer one
+# from the registers that capture its read data, and no repair follows this
+# stage, so a choice must keep hold and setup above the floors of the trims
+# above.
 set lead 35.0
 set window {31.0 39.0}
 set trimmed 0
+set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+set setup_floor [expr {min([sta::worst_slack_cmd max], 8e-12)}]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set name [$macro getName]
@@ -178,7 +184,8 @@ foreach macro [$block getInsts] {
         }
         set enable_slack [get_property [get_pins [lindex $cells 0]/ENA] slack_max]
         set miss [expr {abs([ccp::late $name/clk] - $target)}]
-        if {$enable_slack >= 5.0 && $miss < [lindex $best 0]} {
+        if {$enable_slack >= 5.0 && $miss < [lindex $best 0] && [sta::worst_slack_cmd min] >= $hold_floor \
+              && [sta::worst_slack_cmd max] >= $setup_floor} {
           set best [concat [list $miss] $masters]
         }
       }
@@ -187,18 +194,16 @@ foreach macro [$block getInsts] {
   foreach {cell master} $cells chosen [lrange $best 1 end] {
     replace_cell [get_cells $cell] [get_lib_cells */$chosen]
   }
-  if {[sta::worst_slack_cmd max] < 0.0} {
-    foreach {cell master} $cells {
-      replace_cell [get_cells $cell] [get_lib_cells */$master]
-    }
-    utl::warn FLW 971 "$name: no trim keeps setup met, lead left at [format %.1f [expr {-$offset}]] ps"
+  if {[lrange $best 1 end] eq [list [lindex $cells 1] [lindex $cells 3] [lindex $cells 5]]} {
+    utl::warn FLW 971 "$name: no trim keeps the hold and setup floors, lead left at [format %.1f [expr {-$offset}]] ps"
     continue
   }
   incr trimmed
   utl::info FLW 968 [format "%s lead %.1f ps trimmed to %.1f ps: gate %s, pin driver %s, tap %s" $name [expr {-$offset}] \
     [expr {[ccp::mean_late $registers] - [ccp::late $name/clk]}] {*}[lrange $best 1 end]]
 }
-utl::info FLW 969 [format "SRAM leads trimmed: %d, setup WNS %.1f ps" $trimmed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+utl::info FLW 969 [format "SRAM leads trimmed: %d, setup WNS %.1f ps, worst hold %.1f ps" $trimmed \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # late registers
 proc ccp::faster {master} {

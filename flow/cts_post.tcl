@@ -65,6 +65,12 @@ dict for {name registers} $macro_registers {
     $name $arrival [expr {$arrival - [ccp::mean_late $registers]}] [llength $registers]]
 }
 
+# The SRAM gates are legalized with the rest again, since repair may size one
+# of them into its neighbour.
+dict for {name gate} $::ccp_sram_clock_gates {
+  [$block findInst $gate] setPlacementStatus PLACED
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,7 @@
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=small +seed=2",
                          "+test=backpressure +seed=3", "+test=ctu_edges", "+test=writeback", "+test=early",
-                         "+test=ctu_end", "+test=registers,reserved", "+test=reset_core", "+test=reset_reg"]},
+                         "+test=ctu_end,bottom_rows", "+test=registers,reserved", "+test=reset_core", "+test=reset_reg"]},
   "spec": "doc/specification.rst",
   "model": "model/ccp_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x32"],

@@ -230,6 +230,8 @@ package ccp_model_pkg;
 
     // bottom-row hold: the CTU whose rows 127 (luma) and 63 (chroma) await their CTU_END. Starts see every
     // accepted beat, but the copy takes only the owner's, so a held beat reaches the copy source after it.
+    // A held beat is written to the CTU buffers after the copy too, so it stays on top of any later beat
+    // to its word, such as the owner's own.
     int bottom_owner;
     ccp_held_beat held [$];
 
@@ -342,21 +344,48 @@ package ccp_model_pkg;
       end
     endfunction
 
-    // rec_luma beat: row in the CTU, 16-sample segment column in the picture
-    function void write_luma(int row, int col, logic [15:0] mask, logic [159:0] data);
-      int ctu, u, c;
-      ccp_held_beat beat;
+    // CTU buffer and left-column store writes of one beat
+    function void store_luma(int row, int col, logic [15:0] mask, logic [159:0] data);
+      int u, c;
 
-      ctu = col / 8;
       for (int t = 0; t < 16; t++) begin
         if (mask[t]) begin
           u = col * 16 + t;
           c = u % 128;
           put(CTU_LUMA + row * 128 + c, int'(data[10 * t +: 10]));
           if (c == 127)
-            put(left_luma_base(ctu % 2) + row, int'(data[10 * t +: 10]));
+            put(left_luma_base((col / 8) % 2) + row, int'(data[10 * t +: 10]));
         end
       end
+    endfunction
+
+    function void store_chroma(int component, int row, int col, logic [7:0] mask, logic [79:0] data);
+      int v, c;
+
+      for (int t = 0; t < 8; t++) begin
+        if (mask[t]) begin
+          v = col * 8 + t;
+          c = v % 64;
+          put(ctu_chroma_base(component) + row * 64 + c, int'(data[10 * t +: 10]));
+          if (c == 63)
+            put(left_chroma_base(component, (col / 8) % 2) + row, int'(data[10 * t +: 10]));
+        end
+      end
+    endfunction
+
+    function void restore_held();
+      foreach (held[h])
+        if (held[h].luma)
+          store_luma(held[h].row, held[h].col, held[h].mask, held[h].data);
+        else
+          store_chroma(held[h].component, held[h].row, held[h].col, held[h].mask[7:0], held[h].data[79:0]);
+    endfunction
+
+    // rec_luma beat: row in the CTU, 16-sample segment column in the picture
+    function void write_luma(int row, int col, logic [15:0] mask, logic [159:0] data);
+      ccp_held_beat beat;
+
+      store_luma(row, col, mask, data);
       if (row == 127 && mask != 0) begin
         beat.luma = 1;
         beat.component = 0;
@@ -364,25 +393,16 @@ package ccp_model_pkg;
         beat.col = col;
         beat.mask = mask;
         beat.data = data;
-        hold_or_copy(beat, ctu);
+        hold_or_copy(beat, col / 8);
+        restore_held();
       end
     endfunction
 
     // rec_chroma beat: row in the CTU, 8-sample segment column in the picture
     function void write_chroma(int component, int row, int col, logic [7:0] mask, logic [79:0] data);
-      int ctu, v, c;
       ccp_held_beat beat;
 
-      ctu = col / 8;
-      for (int t = 0; t < 8; t++) begin
-        if (mask[t]) begin
-          v = col * 8 + t;
-          c = v % 64;
-          put(ctu_chroma_base(component) + row * 64 + c, int'(data[10 * t +: 10]));
-          if (c == 63)
-            put(left_chroma_base(component, ctu % 2) + row, int'(data[10 * t +: 10]));
-        end
-      end
+      store_chroma(component, row, col, mask, data);
       if (row == 63 && mask != 0) begin
         beat.luma = 0;
         beat.component = component;
@@ -390,7 +410,8 @@ package ccp_model_pkg;
         beat.col = col;
         beat.mask = {8'h00, mask};
         beat.data = {80'b0, data};
-        hold_or_copy(beat, ctu);
+        hold_or_copy(beat, col / 8);
+        restore_held();
       end
     endfunction
 
@@ -410,12 +431,17 @@ package ccp_model_pkg;
         end
       end
 
+      // held beats freed together go luma first, and the first to go takes the rows
       if (bottom_owner == ctu) begin
         bottom_owner = -1;
         waiting = held;
         held.delete();
         foreach (waiting[h])
-          hold_or_copy(waiting[h], waiting[h].col / 8);
+          if (waiting[h].luma)
+            hold_or_copy(waiting[h], waiting[h].col / 8);
+        foreach (waiting[h])
+          if (!waiting[h].luma)
+            hold_or_copy(waiting[h], waiting[h].col / 8);
       end
     endfunction
 

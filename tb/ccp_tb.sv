@@ -367,7 +367,7 @@ module ccp_tb;
       luma_stall_cycles++;
     if (running && !window && rec_chroma_valid && !rec_chroma_ready)
       chroma_stall_cycles++;
-    // readies that rise before the third edge after release, which only the interface tables exclude
+    // readies at the third edge after release
     if (running && !core_in_reset && cycle == core_release_cycle + 3 && !late_ready_noted &&
         (cmd_ready || rec_luma_ready || rec_chroma_ready || conv_ready)) begin
       late_ready_noted = 1;
@@ -427,7 +427,7 @@ module ccp_tb;
 
     // rec_luma
     if (!dec.luma_busy && !core_in_reset && cycle >= luma_hold_until && dec.luma_queue.size() > 0 &&
-        dec.waits_met(dec.luma_queue[0].waits)) begin
+        dec.beat_can_go(dec.luma_queue[0], cycle)) begin
       dec.luma_current = dec.luma_queue.pop_front();
       dec.luma_busy = 1;
     end
@@ -441,7 +441,7 @@ module ccp_tb;
 
     // rec_chroma
     if (!dec.chroma_busy && !core_in_reset && cycle >= chroma_hold_until && dec.chroma_queue.size() > 0 &&
-        dec.waits_met(dec.chroma_queue[0].waits) && dec.recon_ready(dec.chroma_queue[0])) begin
+        dec.beat_can_go(dec.chroma_queue[0], cycle) && dec.recon_ready(dec.chroma_queue[0])) begin
       dec.chroma_current = dec.chroma_queue.pop_front();
       dec.chroma_busy = 1;
       dec.fill_recon(dec.chroma_current);
@@ -1066,6 +1066,262 @@ module ccp_tb;
     check_status();
   endtask
 
+  // bottom_rows: each case begins and ends with no CTU column owning the bottom rows
+  string bottom_case = "";
+
+  function automatic bit bottom_case_runs(string name);
+    if (bottom_case != "" && bottom_case != name)
+      return 0;
+    if (model.bottom_owner >= 0)
+      fail($sformatf("bench: CTU column %0d owns the bottom rows before case %s", model.bottom_owner, name));
+    return 1;
+  endfunction
+
+  // A picture one CTU wide, in which the CTU below writes its bottom rows 1 to 8 cycles after CTU_END 0.
+  // Each CTU_END waits 60 cycles for the read-modify-writes before it, so that its copy starts at once,
+  // and every second CTU below writes right to left and Cr first, against the order of the copy.
+  task automatic bottom_one_wide();
+    int end_mark [8];
+    tb_beat luma_first [8];
+    tb_beat chroma_first [8];
+    int luma_gap;
+    int chroma_gap;
+
+    reg_write_config(1, 128);
+    dec.push_rows(0, 127, 127, 63, 63);
+    dec.push_ctu_end(0, 60);
+    for (int d = 1; d <= 8; d++) begin
+      end_mark[d - 1] = dec.last_ctu_end_mark;
+      luma_first[d - 1] = dec.push_row(1, 0, 0, 127, end_mark[d - 1], d % 2 == 0);
+      chroma_first[d - 1] = dec.push_row(0, d % 2 == 0, 0, 63, end_mark[d - 1], d % 2 == 0);
+      void'(dec.push_row(0, d % 2 != 0, 0, 63, 0, d % 2 == 0));
+      luma_first[d - 1].delay = d - 1;
+      luma_first[d - 1].mark = dec.new_mark();
+      chroma_first[d - 1].delay = d - 1;
+      chroma_first[d - 1].mark = dec.new_mark();
+      dec.top_edge_starts(0, end_mark[d - 1]);
+      dec.push_ctu_end(0, 60);
+    end
+    wait_idle(20);
+
+    for (int d = 1; d <= 8; d++) begin
+      luma_gap = dec.mark_done[luma_first[d - 1].mark] - dec.mark_done[end_mark[d - 1]];
+      chroma_gap = dec.mark_done[chroma_first[d - 1].mark] - dec.mark_done[end_mark[d - 1]];
+      if (luma_gap != d || chroma_gap != d)
+        fail($sformatf("bench: bottom-row beats %0d (luma) and %0d (chroma) cycles after CTU_END 0, planned %0d",
+                       luma_gap, chroma_gap, d));
+      else
+        other_checks++;
+    end
+    $display("bottom_rows: one_wide, bottom-row beats of the CTU below accepted 1 to 8 cycles after CTU_END 0");
+  endtask
+
+  // Decoder error in a wider picture: a bottom-row beat of column ctu comes the cycle after CTU_END ctu,
+  // a bottom-row beat of ctu + 1 on the other port 30 cycles after that CTU_END, then CTU_END ctu again.
+  task automatic bottom_late(bit late_luma, int ctu);
+    tb_beat late;
+    tb_beat next;
+    int first_end;
+    int second_end;
+    string name;
+
+    name = late_luma ? "late_luma" : "late_chroma";
+    reg_write_config(1, 8192);
+    dec.push_rows(ctu, 127, 127, 63, 63);
+    dec.push_ctu_end(ctu, 10);
+    first_end = dec.last_ctu_end_mark;
+    late = dec.add_beat(late_luma, 0, late_luma ? 127 : 63, 8 * ctu + 3, late_luma ? 16'hFFFF : 16'h00FF,
+                        dec.random_samples(), first_end);
+    late.mark = dec.new_mark();
+    next = dec.add_beat(!late_luma, 0, late_luma ? 63 : 127, 8 * ctu + 13, late_luma ? 16'h00FF : 16'hFFFF,
+                        dec.random_samples(), first_end);
+    next.delay = 30;
+    next.mark = dec.new_mark();
+    for (int row = 20; row < 22; row++)
+      void'(dec.add_beat(!late_luma, 0, row, 8 * ctu + 13, late_luma ? 16'h00FF : 16'hFFFF, dec.random_samples(), 0));
+    dec.push_ctu_end(ctu, 0);
+    second_end = dec.last_ctu_end_mark;
+    dec.top_edge_starts(ctu, second_end);
+    dec.push_ctu_end(ctu + 1, 0);
+    dec.top_edge_starts(ctu + 1, dec.last_ctu_end_mark);
+    wait_idle(20);
+
+    if (dec.mark_done[late.mark] != dec.mark_done[first_end] + 1 ||
+        dec.mark_done[next.mark] < dec.mark_done[first_end] + 25)
+      fail($sformatf("bench: late beat %0d and next column's beat %0d cycles after the first CTU_END %0d",
+                     dec.mark_done[late.mark] - dec.mark_done[first_end],
+                     dec.mark_done[next.mark] - dec.mark_done[first_end], ctu));
+    else
+      other_checks++;
+    $display("bottom_rows: %s, beat of column %0d accepted 1 cycle and beat of column %0d %0d cycles after CTU_END %0d, which comes again %0d cycles later",
+             name, ctu, ctu + 1, dec.mark_done[next.mark] - dec.mark_done[first_end], ctu,
+             dec.mark_done[second_end] - dec.mark_done[first_end]);
+  endtask
+
+  // A bottom-row beat of column ctu + 1 is held at the head of its port while ctu owns the rows, and a
+  // bottom-row beat of ctu comes behind it, to another word or to the same word modulo the CTU.
+  task automatic bottom_behind(bit luma, int ctu, bit same_word, logic [15:0] held_mask);
+    int slot;
+    int owner_slot;
+    int end_mark;
+    tb_beat owner;
+    tb_block below;
+    string name;
+
+    name = {same_word ? "same_word_" : "behind_", luma ? "luma" : "chroma"};
+    reg_write_config(1, 8192);
+
+    // slots are segments on luma and half-word columns on chroma, modulo the CTU
+    slot = 2;
+    owner_slot = same_word ? slot : (luma ? slot + 1 : slot + 2);
+
+    // column ctu: co-located luma of the start below, then the rows above and at its bottom edge
+    for (int row = 0; row < 8; row++)
+      void'(dec.push_row(1, 0, ctu, row, (row == 0) ? dec.last_start_mark : 0));
+    dec.push_rows(ctu, 110, 127, 54, 63);
+
+    void'(dec.add_beat(luma, 0, luma ? 127 : 63, 8 * (ctu + 1) + slot, held_mask, dec.random_samples(), 0));
+    owner = dec.add_beat(luma, 0, luma ? 127 : 63, 8 * ctu + owner_slot, luma ? 16'hFFFF : 16'h00FF,
+                         dec.random_samples(), 0);
+    owner.mark = dec.new_mark();
+    dec.push_ctu_end(ctu, 50);
+    end_mark = dec.last_ctu_end_mark;
+
+    // the CTU below column ctu, its first start right after the CTU_END
+    dec.gen_skip_luma = 1;
+    below = dec.push_tscpm(64 * ctu, 0, 64, 4, 2, 1, 0, null);
+    dec.add_wait(dec.command_queue[$ - 1], end_mark);
+    dec.gen_skip_luma = 0;
+    dec.top_edge_starts(ctu, end_mark);
+
+    // a block of column ctu + 1 that reads the shared word after the copy, on rows that column ctu wrote
+    if (same_word) begin
+      dec.gen_skip_luma = 1;
+      dec.gen_recon = 0;
+      if (luma)
+        void'(dec.push_tscpm(64 * (ctu + 1) + 8 * slot, 56, 8, 8, 2, 1, 0, null));
+      else
+        void'(dec.push_tscpm(64 * (ctu + 1) + 8 * slot + 8, 56, 8, 8, 1, 0, 1, null));
+      dec.add_wait(dec.command_queue[$ - 1], end_mark);
+      dec.gen_skip_luma = 0;
+      dec.gen_recon = 1;
+    end
+
+    // column ctu + 1 owns the rows now, so a bottom-row beat of ctu + 2 waits for CTU_END ctu + 1
+    void'(dec.add_beat(luma, 0, luma ? 127 : 63, 8 * (ctu + 2) + 5, luma ? 16'hFFFF : 16'h00FF, dec.random_samples(),
+                       dec.last_start_mark));
+    dec.push_ctu_end(ctu + 1, 0);
+    dec.top_edge_starts(ctu + 1, dec.last_ctu_end_mark);
+    dec.push_ctu_end(ctu + 2, 0);
+    wait_idle(20);
+
+    $display("bottom_rows: %s, owner's beat accepted at cycle %0d, CTU_END %0d at %0d, the start below it at %0d",
+             name, dec.mark_done[owner.mark], ctu, dec.mark_done[end_mark], below.accept_cycle);
+  endtask
+
+  // Column ctu owns the bottom rows, and a start of it holds a word of them: the co-located luma until its
+  // lane pass ends, or its Cb neighbors until its fetch ends. A bottom-row beat of ctu + 1 to that word is
+  // held at the head, a beat of ctu with new data follows it, then CTU_END ctu. The copy must wait for the
+  // owner's beat, which the held beat keeps behind it until the start lets it go.
+  task automatic bottom_held_by_start(bit luma, int ctu);
+    tb_block start;
+    tb_command cb_start;
+    tb_beat held_beat;
+    tb_beat owner;
+    int end_mark;
+    int low_cycles;
+    int rise_cycle;
+    string name;
+
+    name = luma ? "held_by_start" : "held_by_start_chroma";
+    reg_write_config(1, 8192);
+    dec.push_rows(ctu, 95, 127, 47, 63);
+
+    // a 16x16 Cb start at chroma y = 48, its co-located luma or its Cb neighbors on word 0 of the bottom row
+    dec.gen_skip_luma = 1;
+    dec.gen_recon = 0;
+    if (luma)
+      start = dec.push_tscpm(64 * ctu, 48, 16, 16, 2, 1, 0, null);
+    else
+      start = dec.push_tscpm(64 * ctu + 8, 48, 16, 16, 0, 1, 1, null);
+    cb_start = dec.command_queue[dec.command_queue.size() - 2];
+    dec.add_wait(cb_start, dec.luma_tail_mark());
+    dec.add_wait(cb_start, dec.chroma_tail_mark());
+    dec.gen_skip_luma = 0;
+    dec.gen_recon = 1;
+
+    held_beat = dec.add_beat(luma, 0, luma ? 127 : 63, 8 * (ctu + 1), luma ? 16'hFFFF : 16'h00FF, dec.random_samples(),
+                             dec.last_start_mark);
+    held_beat.mark = dec.new_mark();
+    owner = dec.add_beat(luma, 0, luma ? 127 : 63, 8 * ctu + 7, luma ? 16'hFFFF : 16'h00FF, dec.random_samples(), 0);
+    owner.mark = dec.new_mark();
+    dec.push_ctu_end(ctu, 0);
+    end_mark = dec.last_ctu_end_mark;
+
+    // column ctu + 1 reads the held beat's word after the copy
+    dec.gen_skip_luma = 1;
+    dec.gen_recon = 0;
+    if (luma)
+      void'(dec.push_tscpm(64 * (ctu + 1), 56, 8, 8, 2, 1, 0, null));
+    else
+      void'(dec.push_tscpm(64 * (ctu + 1) + 8, 56, 8, 8, 1, 0, 1, null));
+    dec.add_wait(dec.command_queue[$ - 1], end_mark);
+    dec.gen_skip_luma = 0;
+    dec.gen_recon = 1;
+    dec.top_edge_starts(ctu, end_mark);
+    dec.push_ctu_end(ctu + 1, 0);
+
+    // the port stays full while the start holds the word
+    while (!owner.accepted)
+      @(posedge clk);
+    low_cycles = 0;
+    @(posedge clk);
+    while (!(luma ? rec_luma_ready : rec_chroma_ready) && low_cycles < 20000) begin
+      low_cycles++;
+      @(posedge clk);
+    end
+    rise_cycle = cycle;
+    wait_idle(20);
+
+    if (!dec.mark_done.exists(end_mark) || dec.mark_done[end_mark] >= rise_cycle || low_cycles < 4 ||
+        (luma && held_beat.accepted && dec.mark_done[held_beat.mark] >= start.first_cycle))
+      fail($sformatf("bench: %s did not hold the beat of column %0d under the start (ready low %0d cycles)",
+                     name, ctu + 1, low_cycles));
+    else
+      other_checks++;
+    $display("bottom_rows: %s, start accepted at cycle %0d, held beat at %0d, owner's beat at %0d, CTU_END %0d at %0d, ready low for %0d cycles, first beat of the start at %0d",
+             name, start.accept_cycle, dec.mark_done[held_beat.mark], dec.mark_done[owner.mark], ctu,
+             dec.mark_done[end_mark], low_cycles, start.first_cycle);
+  endtask
+
+  task automatic run_bottom_rows();
+    void'($value$plusargs("case=%s", bottom_case));
+    reg_write_config(0, 32'd3);
+    dec.gen_line_wait = 0;
+    dec.gen_bottom_wait = 0;
+    if (bottom_case_runs("one_wide"))
+      bottom_one_wide();
+    if (bottom_case_runs("late_chroma"))
+      bottom_late(0, 4);
+    if (bottom_case_runs("late_luma"))
+      bottom_late(1, 6);
+    if (bottom_case_runs("behind_luma"))
+      bottom_behind(1, 1, 0, 16'hFFFF);
+    if (bottom_case_runs("behind_chroma"))
+      bottom_behind(0, 10, 0, 16'h00FF);
+    if (bottom_case_runs("same_word_luma"))
+      bottom_behind(1, 20, 1, 16'h0FF0);
+    if (bottom_case_runs("same_word_chroma"))
+      bottom_behind(0, 30, 1, 16'h00F0);
+    if (bottom_case_runs("held_by_start"))
+      bottom_held_by_start(1, 0);
+    if (bottom_case_runs("held_by_start_chroma"))
+      bottom_held_by_start(0, 40);
+    dec.gen_line_wait = 1;
+    dec.gen_bottom_wait = 1;
+    check_status();
+  endtask
+
   task automatic run_registers();
     logic [31:0] unused;
 
@@ -1525,6 +1781,7 @@ module ccp_tb;
         "writeback": run_writeback();
         "early": run_early();
         "ctu_end": run_ctu_end();
+        "bottom_rows": run_bottom_rows();
         "registers": run_registers();
         "reset_core": run_reset_core();
         "reset_reg": run_reset_reg();

@@ -154,6 +154,8 @@ package ccp_tb_pkg;
     tb_block source;
     int source_beat;
     int half;
+    int delay;
+    int met_cycle = -1;
     bit accepted;
   endclass
 
@@ -297,6 +299,14 @@ package ccp_tb_pkg;
       end
     endfunction
 
+
+    function bit beat_can_go(tb_beat b, int cycle);
+      if (!waits_met(b.waits))
+        return 0;
+      if (b.met_cycle < 0)
+        b.met_cycle = cycle;
+      return cycle >= b.met_cycle + b.delay;
+    endfunction
 
     function bit command_can_go(tb_command c, int cycle);
       if (!waits_met(c.waits))
@@ -660,6 +670,54 @@ package ccp_tb_pkg;
         void'(add_beat(1, 0, 127, segment, 16'h0FF0, data, wait_mark));
         wait_mark = 0;
       end
+    endfunction
+
+    function logic [159:0] random_samples();
+      logic [159:0] data;
+
+      for (int s = 0; s < 16; s++)
+        data[10 * s +: 10] = 10'(rng.next() % 1024);
+      return data;
+    endfunction
+
+    // one row of a CTU column in full-mask beats, left to right or right to left; returns the first beat
+    function tb_beat push_row(bit luma, int component, int ctu, int row, int first_wait, bit right_to_left = 0);
+      tb_beat first;
+      tb_beat b;
+      int segment;
+
+      first = null;
+      for (int n = 0; n < 8; n++) begin
+        segment = 8 * ctu + (right_to_left ? 7 - n : n);
+        b = add_beat(luma, component, row, segment, luma ? 16'hFFFF : 16'h00FF, random_samples(),
+                     (first == null) ? first_wait : 0);
+        if (first == null)
+          first = b;
+      end
+      return first;
+    endfunction
+
+    // luma rows, then Cb and Cr rows, of one CTU column
+    function void push_rows(int ctu, int luma_first, int luma_last, int chroma_first, int chroma_last);
+      for (int row = luma_first; row <= luma_last; row++)
+        void'(push_row(1, 0, ctu, row, (row == luma_first) ? last_start_mark : 0));
+      for (int component = 0; component < 2; component++)
+        for (int row = chroma_first; row <= chroma_last; row++)
+          void'(push_row(0, component, ctu, row, (row == chroma_first && component == 0) ? last_start_mark : 0));
+    endfunction
+
+    // TSCPM_T on 4x4 blocks along the top edge of a CTU column, which together read all of its
+    // line buffer samples of luma, Cb and Cr; their write-back and starts follow the mark
+    function void top_edge_starts(int ctu, int wait_mark);
+      int first;
+
+      first = luma_queue.size();
+      for (int x = 64 * ctu; x < 64 * ctu + 64; x += 4) begin
+        void'(push_tscpm(x, 0, 4, 4, 2, 1, 0, texture(gen_style)));
+        add_wait(command_queue[$ - 1], wait_mark);
+      end
+      if (first < luma_queue.size() && wait_mark != 0 && !mark_done.exists(wait_mark))
+        luma_queue[first].waits.push_back(wait_mark);
     endfunction
 
     function void push_command(logic [63:0] data);

@@ -7,7 +7,10 @@ budgets (B). A second round of cases (S1 to S3) came from a reading of the
 plan and the requirements after the first, and S4 from a testbench run. Rows
 P1 to P6 come from the review of the release 1.2 plan, which gates the SRAM
 clocks and cuts logic power, and rows R1 to R7 from the review of the release
-1.3 plan, which builds the upper levels of the clock tree by script. Every finding below was worked against the plan,
+1.3 plan, which builds the upper levels of the clock tree by script. Rows W1
+to W3 are faults of release 1.3 that directed runs showed, and rows W4 to
+W11 come from the review of the release 1.4 plan, which sets waiting
+bottom-row beats aside. Every finding below was worked against the plan,
 and the plan now carries the fix. The last column names the testbench run
 (``+test=NAME``) or the flow run that covers the case. Where the cover is not
 built yet, the row says so.
@@ -323,3 +326,86 @@ built yet, the row says so.
      - The trunk script runs after the lift, and the strip is a tap region.
      - Floorplan check ``strip_clock`` and sign-off's port-register check
        (record-5): ``strip_clock`` passes (625 registers behind 4 strip taps, no clock cell outside, on record-6's and record-7's layouts) and fails on a DEF with the strip's first tap moved into channel a; sign-off's port-register check passes (record-7)
+   * - W1
+     - serious
+     - The owner's bottom-row beat accepted behind a held bottom-row beat of
+       the next CTU: the copy of CTU_END k runs without it, the held beat
+       then takes the ownership, the owner's beat is held for CTU_END k + 1,
+       and a start behind it stops the block.
+     - A bottom-row beat that waits for a copy is set aside in its
+       skid-buffer entry, and the port's later beats pass it.
+     - ``bottom_rows`` (cases behind_luma, behind_chroma)
+   * - W2
+     - serious
+     - A bottom-row beat of column k accepted after CTU_END k is written
+       before that copy runs: in a picture one CTU wide the CTU below's rows
+       reach the line buffer, and after a late beat the copy's end clears an
+       owner that wrote again.
+     - Such a beat waits for the copy, told apart from the beats before the
+       CTU_END by the beat count taken with it, and its column owns the rows
+       again once it is written.
+     - ``bottom_rows`` (one_wide, late_luma, late_chroma)
+   * - W3
+     - moderate
+     - The SRAM lead trim on the routed layout keeps only setup and the
+       enable slack, and no hold repair follows it.
+     - The trim keeps the hold floor and the 8 ps setup floor of the other
+       trims.
+     - Flow log of the release layout (run layout-14)
+   * - W4
+     - serious
+     - A bottom-row beat of the next CTU held at the head by a start, with
+       the owner's beat behind it: the copy passed over the head and the
+       beats behind it and missed the owner's beat.
+     - The copy passes over a head only while it waits for a copy alone; a
+       head that a start holds steps aside once released.
+     - ``bottom_rows`` (held_by_start)
+   * - W5
+     - serious
+     - A beat held at the head because 63 beats passed a set-aside beat
+       stops the copy that frees the set-aside beat.
+     - The copy passes over such a head and the beats behind it.
+     - not covered by a run (listed in the bench's notes)
+   * - W6
+     - serious
+     - Decoder orders that no rule excluded stop the block or give the copy
+       the wrong beats: a later CTU's bottom-row beat first while no CTU
+       owns the rows, a start of CTU k after a waiting beat whose word it
+       holds, a start that reads line buffer k between a waiting beat and
+       CTU_END k.
+     - Decoder rules in the *Meissa-CCP interface*, section Bottom rows and
+       CTU_END.
+     - rules of the decoder; a start reading line buffer k in that window
+       was seen to stop the block in a bench copy, not kept as a run
+   * - W7
+     - serious
+     - The interface said commands are carried out in acceptance order,
+       while CTU_ENDs overtake starts.
+     - Interface, section Commands, corrected.
+     - ``ctu_end``
+   * - W8
+     - serious
+     - A set-aside beat and the owner's beat to one word break the rule that
+       writes to one word take effect in acceptance order.
+     - The exception is stated in the ordering rules and the interface.
+     - ``bottom_rows`` (same_word_luma, same_word_chroma)
+   * - W9
+     - minor
+     - "CTU_END k while CTU k owns no bottom rows" left open when ownership
+       is judged.
+     - Stated by the bottom-row beats of CTU k written since the last copy
+       of column k.
+     - wording only
+   * - W10
+     - serious
+     - A core reset drops a set-aside beat and waiting CTU_ENDs, and the
+       recovery rule did not ask for them again.
+     - The decoder sends again the bottom-row beats and CTU_END of each CTU
+       whose copy it has not seen run.
+     - rule of the decoder, not covered by a run
+   * - W11
+     - minor
+     - "One beat every second cycle" while a beat is set aside cannot be
+       seen at the ports.
+     - Stated as a bound.
+     - not covered by a run

@@ -10,7 +10,7 @@ prediction, 8 samples a beat. A register port on its own clock holds the mode
 enables and the picture width. All other ports run on ``clk``. The function
 behind these ports is given in the *Meissa-CCP specification*.
 
-This edition describes release 1.1. Its one change from release 1.0 at the
+This edition describes release 1.4. The one change of release 1.1 at the
 ports is marked "Release 1.1" in the sections Register port and Commands.
 
 
@@ -42,7 +42,8 @@ bus is in bits 10s + 9 to 10s.
      -
      - north
      -
-     - core clock, 689.6 ps (1.45 GHz), 10 ns in scan shift
+     - core clock, 689.6 ps (1.45 GHz) to 10 ns in the functional mode,
+       10 ns in scan shift
    * - rst_n
      - in
      - 1
@@ -397,8 +398,8 @@ effect, and write data in bits that read 0 is ignored. CONTROL and PIC_WIDTH
 are reset by ``reg_rst_n`` and STATUS by ``rst_n``. WIDTH_ERROR and
 RESERVED_CMD stay set until ``rst_n``. STATUS is copied from the core as one
 snapshot, so its three fields always come from the same ``clk`` cycle. A read
-can trail the core, but it returns the core's value once the core has held
-that value for 8 ``reg_clk`` periods.
+can trail the core, but while ``clk`` runs it returns the core's value once
+the core has held that value for 8 ``reg_clk`` periods.
 
 
 Commands
@@ -407,8 +408,9 @@ Commands
 The command formats and their fields are tabled in the *Meissa-CCP
 specification*, section Commands. At the port the following also holds.
 
-The block keeps up to four accepted commands and carries them out in
-acceptance order. Opcodes 00 and 11 are dropped when they are accepted. A
+The block keeps up to four starts and two CTU_ENDs. Starts are carried out
+in acceptance order, and CTU_ENDs as the section Bottom rows and CTU_END
+gives. Opcodes 00 and 11 are dropped when they are accepted. A
 start latches the core's copy of CONTROL and PIC_WIDTH in the cycle it is
 accepted, and its width check uses that copy. Each start is handled on its
 own, and the block does not pair a Cr start with the Cb start before it. A
@@ -505,14 +507,43 @@ beat of the block before it 2 cycles later. At a CTU boundary this holds
 when the first starts of the new CTU are accepted before the CTU_END of the
 CTU to their left, as they are from a decoder that issues each start as soon
 as its samples are written back. That CTU_END then delays none of them, and
-the first beat of the new CTU comes at most 2 cycles after the CTU_END is
-accepted. The testbench's workload run checks both at every CTU boundary
-(512 cycles a pair, first beats 0 cycles after the CTU_END, run
-throughput-1). A start accepted after CTU_END k fetches only once the copy
-of CTU k is done (section Bottom rows and CTU_END). A decoder that holds the
-next CTU's first start until after the CTU_END therefore sees a gap at that
-boundary of about the copy (19 to 27 cycles in that run) and one parameter
-pass.
+the first beat of the new CTU follows the last beat of the CTU before it 2
+cycles later, as between any two blocks. The testbench's workload run checks
+both at every CTU boundary (run throughput-1). A start accepted after
+CTU_END k fetches only once the copy of CTU k is done (section Bottom rows
+and CTU_END). A decoder that holds the next CTU's first start until after the
+CTU_END therefore sees a gap at that boundary of about the copy (19 to 27
+cycles in that run) and one parameter pass.
+
+These figures are those of 16 lanes (``LANES`` = 16), the size delivered.
+With fewer lanes each luma word takes 16 / ``LANES`` cycles in the lanes,
+and the bench's latency and workload runs give the following (run lanes-1).
+Only 16 lanes meet the specification's latency limit of 34 cycles.
+
+.. list-table:: Latency and throughput by lane count (cycles)
+   :header-rows: 1
+   :widths: 16 28 28 14 14
+
+   * - LANES
+     - Start to first beat of row 0, 4-wide blocks
+     - Start to first beat of row 0, other blocks
+     - 32x32 pair
+     - Between blocks
+   * - 16
+     - 34
+     - 32
+     - 512
+     - 2
+   * - 8
+     - 38
+     - 34
+     - 1,024
+     - 4
+   * - 4
+     - 46
+     - 38
+     - 2,048
+     - 8
 
 
 Where requests meet
@@ -595,7 +626,9 @@ Writes to one word
      - Outcome
    * - two beats to one word on one port
      - take effect in acceptance order. Each sample ends with the data of the
-       last accepted beat whose mask bit is set for it.
+       last accepted beat whose mask bit is set for it. The one exception is
+       a bottom-row beat set aside for a copy, which takes effect after the
+       copy (section Bottom rows and CTU_END).
    * - the two half-word chroma beats of one word, or partial luma beats of
        one word, accepted back to back
      - merged into one bank write, with the same outcome
@@ -618,9 +651,20 @@ A held beat stays at the head of its port, and the port's later beats wait
 behind it in order. The other reconstruction port goes on. The port's ready
 falls once its two-entry skid buffer is full, that is, once the held beat and
 one more are waiting. The held beat goes on when all starts accepted before
-it have released its word (and, for a bottom-row hold, once the copy is done),
-in the next cycle in which its bank is free of lane and neighbor reads. Ready
-rises again when the skid buffer has room.
+it have released its word, in the next cycle in which its bank is free of
+lane and neighbor reads. Ready rises again when the skid buffer has room.
+
+A bottom-row beat that waits for a copy (section Bottom rows and CTU_END) is
+set aside instead, once no start holds its word. It keeps one entry of the
+skid buffer, and the port's later beats pass it through the other, so the
+port takes at most one beat every second cycle. The set-aside beat is written
+once its copy is done, ahead of the beat at the head. A start accepted after
+it waits for it like for any earlier beat. One beat a port can be set aside:
+
+* a second bottom-row beat that waits for a copy is held at the head as
+  above, with the port's later beats behind it;
+* 63 beats can pass a set-aside beat, and the 64th is held at the head until
+  the set-aside beat is written.
 
 A release needs only that the starts before the beat run. The decoder must
 therefore keep taking their prediction beats and supplying their conventional
@@ -631,7 +675,19 @@ Bottom rows and CTU_END
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The CTU column that last wrote luma row 127 or chroma row 63 owns the bottom
-rows until its CTU_END has copied them to the line buffers.
+rows until its CTU_END has copied them to the line buffers. A bottom-row beat
+that must wait for a copy is set aside or held (section Held beats). When the
+decoder keeps the rules below, line buffer k receives exactly the bottom-row
+beats of CTU k accepted before CTU_END k:
+
+* while no CTU owns the bottom rows, the first bottom-row beat of CTU k comes
+  before any bottom-row beat of a later CTU, on either port;
+* every start of CTU k comes before the first bottom-row beat of a later CTU;
+* no start that reads line buffer k (y = 0, x >> 6 = k, top available) comes
+  between a waiting bottom-row beat and CTU_END k, since the copy waits for
+  that start's fetch and the start waits for the beat;
+* every beat of CTU k on a port comes before a second waiting bottom-row beat
+  of a later CTU on that port, and within 63 beats of the first.
 
 .. list-table::
    :header-rows: 1
@@ -640,19 +696,31 @@ rows until its CTU_END has copied them to the line buffers.
    * - Case
      - Outcome
    * - bottom-row beat while no CTU owns the bottom rows, or of the owning
-       CTU column
+       CTU column before its CTU_END
      - written as it comes, and its CTU column owns the bottom rows
    * - bottom-row beat of another CTU column
-     - held until the owner's CTU_END has copied, then written
+     - waits until the owner's CTU_END has copied, then is written, and its
+       CTU column owns the bottom rows
+   * - bottom-row beat of CTU k accepted after CTU_END k
+     - waits until that copy is done, then is written, and CTU k owns the
+       bottom rows again. Other CTU columns' bottom-row beats then wait for
+       another CTU_END k.
    * - beat to any other row
      - not affected
    * - CTU_END k
      - the copy runs once all beats accepted before it, or in its cycle, are
-       in their banks, apart from a held bottom-row beat of another CTU at the
-       head of its port. It also waits for the neighbor fetch of every
-       earlier start that reads the line buffers at column k (y = 0,
-       x >> 6 = k, top available) to end, and for no fetch of a start at a
-       CTU's top edge (y = 0) to be running. Starts accepted after it fetch after the copy.
+       in their banks, apart from a set-aside bottom-row beat of another
+       CTU, a bottom-row beat of another CTU held at the head of its port for
+       a copy alone, and a beat held at the head because 63 beats have passed
+       a set-aside one, each together with the beats behind it. It also waits for the neighbor
+       fetch of every earlier start that reads the line buffers at column k
+       (y = 0, x >> 6 = k, top available) to end, and for no fetch of a start
+       at a CTU's top edge (y = 0) to be running. Starts accepted after it
+       fetch after the copy.
+   * - CTU_END k when no bottom-row beat of CTU k has been written since the
+       last copy of column k
+     - the copy runs as above, but no bottom-row beat waits for it, so the
+       values that it writes into line buffer k are undefined
    * - other starts accepted before CTU_END k
      - order free against the copy, since they do not read the words that it
        writes
@@ -660,8 +728,27 @@ rows until its CTU_END has copied them to the line buffers.
      - carried out after it, in the order received
    * - bottom-row beat of a later CTU accepted before CTU_END k, or in its
        cycle
-     - held until the copy is done. It does not delay the copy.
-   * - up to three starts accepted after such a held beat and before
+     - waits until the copy is done. It does not delay the copy, and the
+       beats of CTU k behind it on its port pass it while it is set aside.
+   * - beat of CTU k on a port behind a second waiting bottom-row beat of a
+       later CTU, or 64 or more beats behind the first
+     - the port holds these beats until after the copy of CTU k, so the
+       block stops, or the copy misses a bottom-row beat among them. The
+       decoder keeps the third rule above.
+   * - bottom-row beat of a later CTU while no CTU owns the bottom rows, and
+       CTU k's after it
+     - the later CTU owns the rows, CTU k's beats wait for its CTU_END, which
+       comes after CTU_END k, and the block stops. The decoder keeps the
+       first rule above.
+   * - start of CTU k after a waiting bottom-row beat of a later CTU
+     - it waits for that beat. If it holds a word of a beat that the copy of
+       CTU k needs, the block stops. The decoder keeps the second rule above.
+   * - bottom-row beat of CTU k and a waiting beat of a later CTU to the same
+       word
+     - the line buffer takes CTU k's samples. The CTU buffer word keeps the
+       later CTU's samples where its mask is set, since that beat is written
+       after the copy, and CTU k's elsewhere.
+   * - up to three starts accepted after such a waiting beat and before
        CTU_END k
      - they wait for the beat. CTU_END k is accepted and its copy goes ahead
        of them, which frees the beat.
@@ -669,13 +756,12 @@ rows until its CTU_END has copied them to the line buffers.
      - the block stops, because the four starts fill the command queue and
        ``cmd_ready`` stays low, so CTU_END k is never accepted. The decoder
        issues no such start.
-   * - bottom-row beat of CTU k accepted after CTU_END k
-     - an error of the decoder. The line buffers may or may not take it, and
-       CTU k owns the bottom rows again, so other CTU columns' bottom-row
-       beats wait for another CTU_END k.
    * - picture one CTU wide
-     - the CTU below has the same column and is not held. Its bottom-row beats
-       accepted before the copy of the CTU above may reach the line buffers.
+     - the CTU below has the same column. The decoder sends CTU_END of the
+       CTU above before any bottom-row beat of the CTU below, and those
+       beats then wait for its copy, so the line buffers hold the CTU
+       above's rows.
+
 
 Starts without written luma
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,12 +787,12 @@ Back-pressure
      - 4 starts, 2 CTU_ENDs
      - starts and CTU_ENDs being carried out
    * - rec_luma_ready
-     - two beats wait, or core reset
+     - two beats wait (a set-aside beat counts), or core reset
      - 2 beats
      - the head beat moving on, which needs it not held, its luma bank free
        of lane and neighbor reads and the merge register free
    * - rec_chroma_ready
-     - two beats wait, or core reset
+     - two beats wait (a set-aside beat counts), or core reset
      - 2 beats
      - as luma, with neighbor reads only on the chroma banks
    * - conv_ready
@@ -756,6 +842,8 @@ to four edges to apply it: one that can be lost to metastability, two through
 the synchronizer and one that resets the registers. A shorter pulse can reset
 one half of a crossing and not the other, and the configuration then stays
 stale. The clocks must run because each reset is applied at a clock edge.
+The same 40 ns give the ``clk`` side its four edges at any ``clk`` period up
+to 10 ns, the longest that the block supports.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -769,8 +857,9 @@ stale. The clocks must run because each reset is applied at a clock edge.
    * - rst_n
      - ``cmd_ready``, ``rec_luma_ready``, ``rec_chroma_ready``, ``conv_ready``
        and ``pred_valid`` fall within three ``clk`` edges of the pin falling.
-       They stay low until the third ``clk`` edge after the pin rises (the
-       fourth if the rise meets an edge).
+       ``conv_ready`` rises after the second ``clk`` edge after the pin rises,
+       ``cmd_ready``, ``rec_luma_ready`` and ``rec_chroma_ready`` after the
+       third, each one edge later if the rise meets an edge.
      - queued commands, the start in flight (no further beats, no
        ``pred_last``), beats accepted and not yet in their bank, waiting
        conventional and prediction beats, bottom-row ownership, all holds,
@@ -796,7 +885,12 @@ stale. The clocks must run because each reset is applied at a clock edge.
 After ``rst_n`` alone, a beat or a copy in flight may or may not have reached
 the buffers. The decoder therefore writes again every sample that its next
 starts read, which for a start at a CTU's top edge includes the bottom rows of
-the CTU above, followed by that CTU's CTU_END. A start accepted within three
+the CTU above, followed by that CTU's CTU_END. The reset also drops a
+set-aside beat, the waiting CTU_ENDs and the bottom-row owner, so before any
+other bottom-row beat the decoder sends again the bottom-row beats and then
+the CTU_END of each CTU whose CTU_END was not followed, before the reset, by
+a prediction beat of a start accepted after it. Such a beat shows that the
+copy has run. A start accepted within three
 ``clk`` edges of the fall of ``reg_rst_n`` takes the old or the default
 configuration, and later starts take the defaults until a write is
 acknowledged.

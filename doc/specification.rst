@@ -27,15 +27,13 @@ reference decoder, and no conformance stream has been run. The reference model
 (``model/ccp_model.sv``) is bit-exact to this document and is the testbench's
 scoreboard.
 
-This edition describes release 1.2. Its function is that of release 1.1,
-whose one change to release 1.0 is marked "Release 1.1" in the section
-Commands here and in the section Register port of the interface document,
-and which the RTL, model and testbench now carry. Release 1.2 is a new
-netlist and layout with the outline, pins and targets of release 1.1 and
-less power: every SRAM macro's clock passes a gate of its own, and the logic
-gains clock gates and a threshold-voltage recovery step (section Clock gating
-and power). Releases 1.0 and 1.1 are rebuilt from their own commits, 0a09f05
-and 36fe592.
+This edition describes release 1.4. The change of release 1.1 is marked
+"Release 1.1" in the section Commands here and in the section Register port
+of the interface document. Release 1.2 gated the SRAM clocks and added the
+logic's clock gates (section Clock gating and power), release 1.3 built the
+upper clock tree by script (section Clock tree), and release 1.4 sets aside
+bottom-row beats that wait for a copy (section Write-back). Earlier releases
+are rebuilt from their own commits, as the README lists.
 
 
 Operation
@@ -73,8 +71,8 @@ CTU) lies in the neighbor range of the last block of CTU 0 at (32, 32), whose
 Cr lane pass is still running. That block holds neighbor words only until
 its neighbor fetch ends, so the beat is written at once and the Cb start of
 (64, 0) fetches during that lane pass. The workload run gives 512 cycles for
-every pair, and the first beat of each CTU 0 cycles after the CTU_END before
-it (run throughput-1). A sequencer that held the word to the end of the Cr
+every pair, and the first beat of each CTU follows the last beat of the CTU
+before it 2 cycles later, as between any two blocks (run throughput-1). A sequencer that held the word to the end of the Cr
 pass lost 13 to 20 cycles at each boundary (516 a pair on average, run
 whole-2).
 
@@ -178,22 +176,24 @@ as usual.
 CTU_END k is sent after the last start and the last reconstruction beat of CTU
 column k. It copies luma row 127 and Cb and Cr row 63 of the CTU buffers into
 the line buffers at the CTU's columns once every beat accepted before it is in
-its bank. Until the copy is done, a reconstruction beat of another CTU to luma
-row 127 or chroma row 63 is held (see ordering), and such a beat at the head
-of its port does not delay the copy.
+its bank. While CTU k owns the bottom rows, a reconstruction beat of another
+CTU to luma row 127 or chroma row 63 waits until the copy is done (see
+ordering), and so does such a beat of CTU k accepted after the CTU_END. A
+waiting beat does not delay the copy, and the beats behind it on its port
+pass it (section Write-back).
 
 CTU_END does not wait in command order. Of the starts accepted before it, the
 copy waits only for those that read their top neighbors from the line buffers
 at column k (y = 0, x >> 6 = k and top neighbors available) to end their
 neighbor fetch, and it does not begin while the neighbor unit is fetching for
 a start at the top edge of any CTU (y = 0). Starts accepted after CTU_END k
-fetch their neighbors once the copy is done. A start accepted after a held
+fetch their neighbors once the copy is done. A start accepted after a waiting
 bottom-row beat waits for that beat, so the copy goes ahead of it. Two
 CTU_ENDs can wait at a time, and they are carried out in the order received.
 
 The command queue holds four starts, and ``cmd_ready`` stays low while it is
 full. The decoder must therefore send CTU_END k before a fourth start that
-follows a held bottom-row beat of another CTU, or the block stops. It must
+follows a waiting bottom-row beat of another CTU, or the block stops. It must
 never make a CTU_END wait for the acceptance of a beat of a later CTU.
 
 
@@ -332,7 +332,7 @@ RECIP[m] is round(4096 / (16 + m)):
      - 137
      - 132
 
-a / 2^k approximates dy / diff to within about 3%, the mantissa of diff being
+a / 2^k approximates dy / diff to within about 6%, the mantissa of diff being
 cut to four bits. For example pairs with x_min = 100, x_max = 300, y_min = 400
 and y_max = 500 give diff = 200, n = 7, m = 9, a = 100 x 164 = 16,400, k = 15,
 b = 400 - (1,640,000 >> 15) = 400 - 50 = 350, and a luma sample of 200 then
@@ -407,15 +407,19 @@ Every rule below is visible at the ports and is tested by the testbench.
    neighbor luma and chroma and its IPF references (released when its
    neighbor fetch ends), compared in CTU-modulo rows and segments, and the
    left-column store set that it reads.
-3. Two writes to one word take effect in acceptance order. Half-word chroma
-   beats and partial beats of one word that arrive back to back are merged
-   into one write, and any other partial write is a read-modify-write of that
-   word, done before a later beat to the same word.
+3. Two writes to one word take effect in acceptance order, except that a
+   bottom-row beat set aside for a copy takes effect after the copy.
+   Half-word chroma beats and partial beats of one word that arrive back to
+   back are merged into one write, and any other partial write is a
+   read-modify-write of that word, done before a later beat to the same
+   word.
 4. A beat of a CTU other than the one that last wrote luma row 127 or chroma
-   row 63 is held if it writes either of those rows, until that CTU's CTU_END
-   has copied them. CTUs are told apart by their column, so in a picture one
-   CTU wide the decoder must send CTU_END before any beat to those rows of the
-   next CTU.
+   row 63 waits if it writes either of those rows, until that CTU's CTU_END
+   has copied them, and so does a beat of that CTU to those rows accepted
+   after its CTU_END. The copy therefore takes exactly the beats of the CTU
+   accepted before its CTU_END. CTUs are told apart by their column, so in a
+   picture one CTU wide the decoder must send CTU_END before any beat to
+   those rows of the next CTU.
 5. A start whose co-located luma was never written is a protocol error. The
    block predicts from what the buffer holds at those positions (an earlier
    CTU's samples, or unknown values after power-up), sends exactly the
@@ -429,8 +433,9 @@ in decoding order, because such a beat can be held until the start has run.
 Clocks and resets
 -----------------
 
-``clk`` runs the whole datapath. ``reg_clk`` (100 MHz) runs only the register
-port, asynchronous to ``clk``. In shift mode both clocks run at 100 MHz and
+``clk`` runs the whole datapath, at any period from 689.6 ps to 10 ns in the
+functional mode. ``reg_clk`` (100 MHz) runs only the register port,
+asynchronous to ``clk``. In shift mode both clocks run at 100 MHz and
 ``scan_en`` is high.
 
 Each reset is asynchronous at its pin, passes a two-flop synchronizer into its
@@ -464,8 +469,9 @@ with their enables.
      - Clears the datapath, the command queue, every buffer pointer, the
        bottom-row owner, the output stage and STATUS. Holds cmd_ready,
        rec_luma_ready, rec_chroma_ready, conv_ready and pred_valid low from
-       the third clk edge after the pin falls to the second edge after it
-       rises, the synchronizer's delay at both ends. Keeps the registers and the core's copy of them.
+       the third clk edge after the pin falls until after the second or third
+       edge after it rises, as the *Meissa-CCP interface* gives for each port
+       in its section Resets. Keeps the registers and the core's copy of them.
        The contents of the banks and of the left-column store are kept, but
        beats that were accepted and not yet written into their bank are lost,
        and a start in flight sends no further beats. The decoder writes again
@@ -613,6 +619,25 @@ up to three cycles before its read-modify-write, so that half-word beats that
 come every second cycle still merge. Bank priority is lane read,
 then neighbor read, then write-back, so write-back is slowed only in the
 cycles in which its bank is read.
+
+A bottom-row beat that waits for a copy, and for nothing else, is set aside:
+it keeps its skid-buffer entry, and the port's later beats pass it through
+the other entry, at most one every second cycle. It leaves, ahead of the
+beat at the head, once its copy is done. Without this the owner's own
+bottom-row beats could be stuck behind the next CTU's, and the copy that
+frees the next CTU's beat needs them. One beat
+a port can be set aside. A second such beat waits at the head and holds the
+port, and so does the 64th beat behind a set-aside one, because the beat
+counts that order starts and copies are 8 bits wide and may not drift
+further apart. Beats are stored in acceptance order apart from the set-aside
+one, so the stored count that starts wait for stops at its index until it is
+in its bank, and a start accepted after it waits for it. For a copy, the
+beats before its CTU_END count as stored when the only ones missing are a
+set-aside beat of another column, a bottom-row beat of another column that
+waits at the head of its port for a copy alone, or a head held because 63
+beats have passed a set-aside one, each with the beats behind it. The
+decoder rules that keep these cases apart from the copy's own beats are
+given in the *Meissa-CCP interface*, section Bottom rows and CTU_END.
 
 Power grid
 ~~~~~~~~~~

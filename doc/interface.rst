@@ -707,6 +707,10 @@ beats of CTU k accepted before CTU_END k:
        another CTU_END k.
    * - beat to any other row
      - not affected
+   * - bottom-row beats of two columns on the two ports, both free to go
+       while no CTU owns the bottom rows
+     - the luma beat goes first and its column owns the bottom rows, so the
+       chroma beat waits for that column's CTU_END
    * - CTU_END k
      - the copy runs once all beats accepted before it, or in its cycle, are
        in their banks, apart from a set-aside bottom-row beat of another

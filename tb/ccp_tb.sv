@@ -8,6 +8,9 @@ module ccp_tb;
   // cycles from a CTU_END to the first beat of a start accepted before it, across a CTU boundary
   localparam int CTU_END_GAP = 2;
 
+  // cycles from the owner's bottom-row beat to the beat behind it while another beat stands aside
+  localparam int OWNER_AFTER_END_GAP = 4;
+
   // clocks and resets
   real period_ns;
   logic clk;
@@ -1294,6 +1297,106 @@ module ccp_tb;
              dec.mark_done[end_mark], low_cycles, start.first_cycle);
   endtask
 
+  // Column ctu owns the rows and a Cb beat of ctu + 1 stands aside for its CTU_END. CTU_END ctu - 1, of a
+  // column that owns nothing, waits for a luma beat that a start holds. A Cb beat of ctu to row 63 after
+  // that CTU_END is the owner's, so it is written at once and the port goes on taking beats.
+  task automatic bottom_owner_after_end(int ctu);
+    tb_command cb_start;
+    tb_beat held_beat;
+    tb_beat owner;
+    tb_beat next;
+    int other_end;
+    int owner_end;
+    int gap;
+
+    reg_write_config(1, 8192);
+    dec.push_rows(ctu, 95, 127, 47, 63);
+
+    // a 16x16 pair whose co-located luma covers segment 0 of rows 96 to 127
+    dec.gen_skip_luma = 1;
+    dec.gen_recon = 0;
+    void'(dec.push_tscpm(64 * ctu, 48, 16, 16, 2, 1, 0, null));
+    cb_start = dec.command_queue[dec.command_queue.size() - 2];
+    dec.add_wait(cb_start, dec.luma_tail_mark());
+    dec.add_wait(cb_start, dec.chroma_tail_mark());
+    dec.gen_skip_luma = 0;
+    dec.gen_recon = 1;
+
+    held_beat = dec.add_beat(1, 0, 100, 8 * ctu, 16'hFFFF, dec.random_samples(), dec.last_start_mark);
+    held_beat.mark = dec.new_mark();
+    void'(dec.add_beat(0, 0, 63, 8 * (ctu + 1) + 4, 16'h00FF, dec.random_samples(), dec.last_start_mark));
+    dec.push_ctu_end(ctu - 1, 0);
+    other_end = dec.last_ctu_end_mark;
+    owner = dec.add_beat(0, 0, 63, 8 * ctu + 5, 16'h00FF, dec.random_samples(), other_end);
+    owner.mark = dec.new_mark();
+    next = dec.add_beat(0, 0, 40, 8 * ctu + 6, 16'h00FF, dec.random_samples(), 0);
+    next.mark = dec.new_mark();
+    for (int row = 41; row < 44; row++)
+      void'(dec.add_beat(0, 0, row, 8 * ctu + 6, 16'h00FF, dec.random_samples(), 0));
+
+    dec.push_ctu_end(ctu, 0);
+    owner_end = dec.last_ctu_end_mark;
+    dec.push_ctu_end(ctu + 1, 0);
+    dec.top_edge_starts(ctu, owner_end);
+    dec.top_edge_starts(ctu + 1, dec.last_ctu_end_mark);
+    wait_idle(20);
+
+    // with a beat aside the port takes one beat every second cycle
+    gap = dec.mark_done[next.mark] - dec.mark_done[owner.mark];
+    if (gap > OWNER_AFTER_END_GAP)
+      fail($sformatf("bench: owner_after_end, beat behind the owner's accepted %0d cycles after it (limit %0d)",
+                     gap, OWNER_AFTER_END_GAP));
+    else
+      other_checks++;
+    $display("bottom_rows: owner_after_end, CTU_END %0d at cycle %0d, owner's beat at %0d, the beat behind it %0d cycles later, held luma beat at %0d",
+             ctu - 1, dec.mark_done[other_end], dec.mark_done[owner.mark], gap, dec.mark_done[held_beat.mark]);
+  endtask
+
+  // CTU_END ctu, then a luma beat of ctu + 1 to row 127 that a start holds at the head of its port, then a
+  // late Cb beat of ctu to row 63, which stands aside for the copy. The copy leaves no owner while the luma
+  // beat is still held, and that beat, accepted first, takes the rows once the start lets it go. The Cb
+  // beat then waits for CTU_END ctu + 1, and CTU_END ctu again copies it.
+  task automatic bottom_luma_first(int ctu);
+    tb_block start;
+    tb_command cb_start;
+    tb_beat luma_beat;
+    tb_beat late;
+    int first_end;
+    int next_end;
+    int second_end;
+
+    reg_write_config(1, 8192);
+    dec.push_rows(ctu, 95, 127, 47, 63);
+
+    dec.gen_skip_luma = 1;
+    dec.gen_recon = 0;
+    start = dec.push_tscpm(64 * ctu, 48, 16, 16, 2, 1, 0, null);
+    cb_start = dec.command_queue[dec.command_queue.size() - 2];
+    dec.add_wait(cb_start, dec.luma_tail_mark());
+    dec.add_wait(cb_start, dec.chroma_tail_mark());
+    dec.gen_skip_luma = 0;
+    dec.gen_recon = 1;
+
+    dec.push_ctu_end(ctu, 0);
+    first_end = dec.last_ctu_end_mark;
+    luma_beat = dec.add_beat(1, 0, 127, 8 * (ctu + 1), 16'hFFFF, dec.random_samples(), first_end);
+    luma_beat.mark = dec.new_mark();
+    late = dec.add_beat(0, 0, 63, 8 * ctu + 3, 16'h00FF, dec.random_samples(), luma_beat.mark);
+    late.mark = dec.new_mark();
+
+    dec.push_ctu_end(ctu + 1, 0);
+    next_end = dec.last_ctu_end_mark;
+    dec.push_ctu_end(ctu, 0);
+    second_end = dec.last_ctu_end_mark;
+    dec.top_edge_starts(ctu + 1, next_end);
+    dec.top_edge_starts(ctu, second_end);
+    wait_idle(20);
+
+    $display("bottom_rows: luma_first, CTU_END %0d at cycle %0d, luma beat of column %0d at %0d, Cb beat of column %0d at %0d, first beat of the start at %0d, CTU_END %0d at %0d",
+             ctu, dec.mark_done[first_end], ctu + 1, dec.mark_done[luma_beat.mark], ctu, dec.mark_done[late.mark],
+             start.first_cycle, ctu + 1, dec.mark_done[next_end]);
+  endtask
+
   task automatic run_bottom_rows();
     void'($value$plusargs("case=%s", bottom_case));
     reg_write_config(0, 32'd3);
@@ -1317,6 +1420,10 @@ module ccp_tb;
       bottom_held_by_start(1, 0);
     if (bottom_case_runs("held_by_start_chroma"))
       bottom_held_by_start(0, 40);
+    if (bottom_case_runs("owner_after_end"))
+      bottom_owner_after_end(56);
+    if (bottom_case_runs("luma_first"))
+      bottom_luma_first(50);
     dec.gen_line_wait = 1;
     dec.gen_bottom_wait = 1;
     check_status();

@@ -5,16 +5,38 @@ The chroma predictor ``ccp`` goes into the decoder as a hard macro, one flat
 block of 233.766 x 195.480 um with 20 SRAM macros inside, clocked by ``clk``
 (1.45 GHz) and ``reg_clk`` (100 MHz), with its supply pins on M9. These notes
 tell the top-level owner what the block delivers and what it expects around
-it. They describe release 1.2. Its figures come from the layout of run
-power-11, which the flow gives from a clean checkout and whose abstract and
-timing models are committed in ``views/``, and from record-4, the whole
-sign-off run of that layout, unless a figure names another run. The open
+it. They describe release 1.4. Each figure names the run that gave it:
+the release layout (run layout-14, whose abstract and timing models are
+committed in ``views/``) and its whole sign-off (record-8), or, where a
+section says so, a release whose figure was not measured again. The open
 items at the end say what still misses.
 
 The function and the ports are specified in the *Meissa-CCP specification*
 and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
 defined there and are not repeated here.
 
+
+Release 1.4
+-----------
+
+Release 1.4 mends the write-back's handling of bottom-row beats around
+CTU_END and is laid out anew on the outline and pins of release 1.3. For the
+top-level owner the release changes the following:
+
+* At the ports, a bottom-row beat that waits for a CTU_END copy is set aside
+  and the port's later beats pass it, and a column's bottom-row beats after
+  its CTU_END wait for that copy. The decoder must keep the rules of the
+  *Meissa-CCP interface*, section Bottom rows and CTU_END, which are new.
+  Ports, registers, port budgets, resets and derates are unchanged.
+* ``views/ccp.lef`` is the same file as before. The timing models in
+  ``views/`` are new, written from the release 1.4 layout, so a top must
+  take them and balance its tree again (section Clock insertion gives the
+  figures of release 1.3, which were not measured again).
+* Power is 92.48 mW in the workload at TT (91.79 mW on release 1.3), the
+  logic 34.06 mW, and the static drop 1.48% on the worse rail (record-8).
+* The scan chains are stitched again: 18,489 flops, 1,149 or 1,150 on each
+  ``clk`` chain and 98 on chain 16, so a top must take the chain file of
+  release 1.4.
 
 Release 1.3
 -----------
@@ -682,7 +704,7 @@ What was not judged
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` that stand on release 1.2.
+These are the rows of ``signoff/pending`` that stand on release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -690,22 +712,13 @@ These are the rows of ``signoff/pending`` that stand on release 1.2.
 
    * - Item
      - Figure and cause
-   * - logic power
-     - 35.46 mW against the release's goal of 34.10 mW, which is 10% under
-       the 37.90 mW of the 1.1 function's own layout (power-1). The layout
-       reaches 6.4% (power-11). The tree builder balances the extra gate
-       level of the set and slot gates by adding buffers to the rest of the
-       tree, which takes back most of their saving. The total power goal,
-       128.8 mW, is met at 93.84 mW.
    * - global route overflow
-     - 93 tracks over the adjusted capacity after the last step on the
+     - 7 tracks over the adjusted capacity after the last step on the
        global routes, every edge with free tracks, and no router violation
-       (power-11). Release 1.1 had 31 tracks. It was not worked on again in
-       release 1.2.
+       (layout-14; 48 on release 1.3).
    * - model check
-     - every timing model misses on four or five port groups
-       (``rec_luma_valid``, ``rec_chroma_valid``, ``rec_chroma_col``,
-       ``rec_luma_col``, ``pred_ready``) by up to 8.6 ps, all on the safe
-       side (power-11). The timer that writes the models times gate inputs
-       that carry one signal as switching together, and the open timer one
-       at a time (section Model check).
+     - the timing models miss on some port groups, all on the safe side
+       (section Model check gives the figures of earlier releases; the
+       release 1.4 figures are in the README's table of targets). The timer
+       that writes the models times gate inputs that carry one signal as
+       switching together, and the open timer one at a time.

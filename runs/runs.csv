@@ -85,3 +85,13 @@ release-1.3a,signoff (release bars; commit 650a705),12.8,0.0,9.0,28,0,31034,rele
 ci-dry-13,ci,,,,48,0,31003,release-1.3.rst
 release-1.3,signoff (release bars; commit 50c973f),10.4,0.0,9.0,48,0,31003,release-1.3.rst
 ci-dry-14,ci,,,,48,0,31003,release-1.3.rst
+base-1.3,final,,,,,0,,layout-14.rst
+lanes-1,bench,,,,,,,lanes-1.rst
+periods-1,bench,,,,,,,periods-1.rst
+layout-14-1,cts (stopped: DPL-0033),,,,,,,layout-14.rst
+layout-14-2,route (stopped),-147.8,,,,,,layout-14.rst
+layout-14-3,global route (stopped),-146.9,-59912.1,,,,,layout-14.rst
+layout-14-4,final,-18.5,-118.4,,41,0,,layout-14.rst
+layout-14,final,0.0,0.0,,7,0,31129,layout-14.rst
+record-8,signoff,5.1,0.0,11.6,7,0,31129,record-8.rst
+threads-4c,final,0.0,0.0,,7,0,31129,release-1.4.rst

@@ -1,20 +1,20 @@
 name,figure,value
 ccp,bench_latency_cycles,34
 ccp,bench_pair32_cycles,512
-ccp,cell_area_um2,13446.7
+ccp,cell_area_um2,13572.9
 ccp,core_area_um2,43860.9
 ccp,die_area_um2,45696.6
-ccp,excepted_endpoints,366
+ccp,excepted_endpoints,364
 ccp,exceptions,9
-ccp,hold_slack_ns,0.009036
-ccp,logic_power_mw,33.4329
+ccp,hold_slack_ns,0.011614
+ccp,logic_power_mw,34.0644
 ccp,max_delays_ns,10.6896
 ccp,period_ns,0.6896
-ccp,power_mw,91.7866
-ccp,setup_slack_ns,0.010353
-ccp,synth_cells,58133
-ccp,timed_endpoints,101785
-ccp,wire_length_um,769701
+ccp,power_mw,92.4774
+ccp,setup_slack_ns,0.005139
+ccp,synth_cells,58664
+ccp,timed_endpoints,102199
+ccp,wire_length_um,780841
 ccp-eco1,bench_latency_cycles,34
 ccp-eco1,bench_pair32_cycles,512
 ccp-eco1,cell_area_um2,13426.6

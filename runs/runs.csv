@@ -95,3 +95,6 @@ layout-14-4,final,-18.5,-118.4,,41,0,,layout-14.rst
 layout-14,final,0.0,0.0,,7,0,31129,layout-14.rst
 record-8,signoff,5.1,0.0,11.6,7,0,31129,record-8.rst
 threads-4c,final,0.0,0.0,,7,0,31129,release-1.4.rst
+ci-dry-15,ci,,,,7,0,31129,release-1.4.rst
+release-1.4a,signoff (release bars; commit 1962108; failed: record),5.1,0.0,11.6,7,0,31129,release-1.4.rst
+release-1.4,signoff (release bars; commit 7d83540),5.1,0.0,11.6,7,0,31129,release-1.4.rst

@@ -474,7 +474,8 @@ module ccp_seq
   // behind it, so the copy is sent once every beat before the head is stored, a set-aside one
   // of another column apart. A head that a start still holds is not passed over, since it
   // steps aside once released and the owner's beats behind it must reach the copy. The test is
-  // registered and dropped whenever the oldest slot changes.
+  // registered and dropped whenever the oldest slot changes or the head steps aside, since the
+  // next head is then a beat that may not be stored yet.
   assign copy_ctu = end_ctu[end_read];
 
   always_ff @(posedge clk) begin
@@ -482,8 +483,8 @@ module ccp_seq
       luma_owner_wait <= 1'b0;
       chroma_owner_wait <= 1'b0;
     end else begin
-      luma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_luma_head_valid & (((wb_luma_head_row == 7'd127) & (wb_luma_head_col[8:3] != copy_ctu) & ~wb_luma_hold) | wb_luma_far) & (wb_luma_stored_all == wb_luma_head_index - {7'd0, wb_luma_aside}) & (~wb_luma_aside | (wb_luma_aside_ctu != copy_ctu) | end_luma_aside_after[end_read]);
-      chroma_owner_wait <= ~copy_fire & end_valid[end_read] & wb_chroma_head_valid & (((wb_chroma_head_row == 6'd63) & (wb_chroma_head_col[8:3] != copy_ctu) & ~wb_chroma_hold) | wb_chroma_far) & (wb_chroma_stored_all == wb_chroma_head_index - {7'd0, wb_chroma_aside}) & (~wb_chroma_aside | (wb_chroma_aside_ctu != copy_ctu) | end_chroma_aside_after[end_read]);
+      luma_owner_wait <= ~copy_fire & ~wb_luma_step_aside & end_valid[end_read] & wb_luma_head_valid & (((wb_luma_head_row == 7'd127) & (wb_luma_head_col[8:3] != copy_ctu) & ~wb_luma_hold) | wb_luma_far) & (wb_luma_stored_all == wb_luma_head_index - {7'd0, wb_luma_aside}) & (~wb_luma_aside | (wb_luma_aside_ctu != copy_ctu) | end_luma_aside_after[end_read]);
+      chroma_owner_wait <= ~copy_fire & ~wb_chroma_step_aside & end_valid[end_read] & wb_chroma_head_valid & (((wb_chroma_head_row == 6'd63) & (wb_chroma_head_col[8:3] != copy_ctu) & ~wb_chroma_hold) | wb_chroma_far) & (wb_chroma_stored_all == wb_chroma_head_index - {7'd0, wb_chroma_aside}) & (~wb_chroma_aside | (wb_chroma_aside_ctu != copy_ctu) | end_chroma_aside_after[end_read]);
     end
   end
 

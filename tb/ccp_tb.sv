@@ -137,6 +137,7 @@ module ccp_tb;
   int command_hold_until = 0;
   int conv_hold_until = 0;
   int pred_hold_until = 0;
+  int pred_ready_period = 0;
   bit command_hold = 0;
   bit pred_force_low = 0;
   bit show_idle_command = 0;
@@ -496,6 +497,8 @@ module ccp_tb;
     // pred_ready
     if (pred_force_low || cycle < pred_hold_until) begin
       pred_ready <= 0;
+    end else if (pred_ready_period > 0) begin
+      pred_ready <= (cycle % pred_ready_period == 0);
     end else if (pred_stall_pct > 0 && timing_rng.chance(pred_stall_pct)) begin
       pred_hold_until = cycle + timing_rng.range(1, 4 * max_gap);
       pred_ready <= 0;
@@ -1080,6 +1083,23 @@ module ccp_tb;
     return 1;
   endfunction
 
+  // A TSCPM pair with no luma or reconstruction beats of its own, whose Cb start waits until every
+  // beat queued before it on either port is accepted; returns the Cb start's block.
+  function automatic tb_block push_holding_pair(int x, int y, int width, int height, int mode_field, int left_choice);
+    tb_block start;
+    tb_command cb_start;
+
+    dec.gen_skip_luma = 1;
+    dec.gen_recon = 0;
+    start = dec.push_tscpm(x, y, width, height, mode_field, 1, left_choice, null);
+    cb_start = dec.command_queue[dec.command_queue.size() - 2];
+    dec.add_wait(cb_start, dec.luma_tail_mark());
+    dec.add_wait(cb_start, dec.chroma_tail_mark());
+    dec.gen_skip_luma = 0;
+    dec.gen_recon = 1;
+    return start;
+  endfunction
+
   // A picture one CTU wide, in which the CTU below writes its bottom rows 1 to 8 cycles after CTU_END 0.
   // Each CTU_END waits 60 cycles for the read-modify-writes before it, so that its copy starts at once,
   // and every second CTU below writes right to left and Cr first, against the order of the copy.
@@ -1228,7 +1248,6 @@ module ccp_tb;
   // owner's beat, which the held beat keeps behind it until the start lets it go.
   task automatic bottom_held_by_start(bit luma, int ctu);
     tb_block start;
-    tb_command cb_start;
     tb_beat held_beat;
     tb_beat owner;
     int end_mark;
@@ -1241,17 +1260,10 @@ module ccp_tb;
     dec.push_rows(ctu, 95, 127, 47, 63);
 
     // a 16x16 Cb start at chroma y = 48, its co-located luma or its Cb neighbors on word 0 of the bottom row
-    dec.gen_skip_luma = 1;
-    dec.gen_recon = 0;
     if (luma)
-      start = dec.push_tscpm(64 * ctu, 48, 16, 16, 2, 1, 0, null);
+      start = push_holding_pair(64 * ctu, 48, 16, 16, 2, 0);
     else
-      start = dec.push_tscpm(64 * ctu + 8, 48, 16, 16, 0, 1, 1, null);
-    cb_start = dec.command_queue[dec.command_queue.size() - 2];
-    dec.add_wait(cb_start, dec.luma_tail_mark());
-    dec.add_wait(cb_start, dec.chroma_tail_mark());
-    dec.gen_skip_luma = 0;
-    dec.gen_recon = 1;
+      start = push_holding_pair(64 * ctu + 8, 48, 16, 16, 0, 1);
 
     held_beat = dec.add_beat(luma, 0, luma ? 127 : 63, 8 * (ctu + 1), luma ? 16'hFFFF : 16'h00FF, dec.random_samples(),
                              dec.last_start_mark);
@@ -1301,7 +1313,6 @@ module ccp_tb;
   // column that owns nothing, waits for a luma beat that a start holds. A Cb beat of ctu to row 63 after
   // that CTU_END is the owner's, so it is written at once and the port goes on taking beats.
   task automatic bottom_owner_after_end(int ctu);
-    tb_command cb_start;
     tb_beat held_beat;
     tb_beat owner;
     tb_beat next;
@@ -1313,14 +1324,7 @@ module ccp_tb;
     dec.push_rows(ctu, 95, 127, 47, 63);
 
     // a 16x16 pair whose co-located luma covers segment 0 of rows 96 to 127
-    dec.gen_skip_luma = 1;
-    dec.gen_recon = 0;
-    void'(dec.push_tscpm(64 * ctu, 48, 16, 16, 2, 1, 0, null));
-    cb_start = dec.command_queue[dec.command_queue.size() - 2];
-    dec.add_wait(cb_start, dec.luma_tail_mark());
-    dec.add_wait(cb_start, dec.chroma_tail_mark());
-    dec.gen_skip_luma = 0;
-    dec.gen_recon = 1;
+    void'(push_holding_pair(64 * ctu, 48, 16, 16, 2, 0));
 
     held_beat = dec.add_beat(1, 0, 100, 8 * ctu, 16'hFFFF, dec.random_samples(), dec.last_start_mark);
     held_beat.mark = dec.new_mark();
@@ -1358,7 +1362,6 @@ module ccp_tb;
   // beat then waits for CTU_END ctu + 1, and CTU_END ctu again copies it.
   task automatic bottom_luma_first(int ctu);
     tb_block start;
-    tb_command cb_start;
     tb_beat luma_beat;
     tb_beat late;
     int first_end;
@@ -1368,14 +1371,7 @@ module ccp_tb;
     reg_write_config(1, 8192);
     dec.push_rows(ctu, 95, 127, 47, 63);
 
-    dec.gen_skip_luma = 1;
-    dec.gen_recon = 0;
-    start = dec.push_tscpm(64 * ctu, 48, 16, 16, 2, 1, 0, null);
-    cb_start = dec.command_queue[dec.command_queue.size() - 2];
-    dec.add_wait(cb_start, dec.luma_tail_mark());
-    dec.add_wait(cb_start, dec.chroma_tail_mark());
-    dec.gen_skip_luma = 0;
-    dec.gen_recon = 1;
+    start = push_holding_pair(64 * ctu, 48, 16, 16, 2, 0);
 
     dec.push_ctu_end(ctu, 0);
     first_end = dec.last_ctu_end_mark;
@@ -1395,6 +1391,66 @@ module ccp_tb;
     $display("bottom_rows: luma_first, CTU_END %0d at cycle %0d, luma beat of column %0d at %0d, Cb beat of column %0d at %0d, first beat of the start at %0d, CTU_END %0d at %0d",
              ctu, dec.mark_done[first_end], ctu + 1, dec.mark_done[luma_beat.mark], ctu, dec.mark_done[late.mark],
              start.first_cycle, ctu + 1, dec.mark_done[next_end]);
+  endtask
+
+  // Column ctu owns the rows, and a 16x8 TSCPM pair at its bottom edge holds words of them: the
+  // co-located luma until its lane pass ends and the Cr neighbors until the Cr fetch ends, while
+  // pred_ready is high one cycle in 41. A partial bottom-row beat of ctu + 1 to a held word waits at
+  // the head of its port for the start and for the copy, a partial beat of ctu to a word that the
+  // copy reads early follows it the next cycle (on the chroma port a Cb beat behind a held Cr beat),
+  // and CTU_END ctu the cycle after. When the start lets the word go, the held beat steps aside, and
+  // the owner's beat behind it must reach line buffer ctu before the copy reads it; the starts along
+  // the top edge of the CTU below read every sample of that copy.
+  task automatic bottom_released_head(bit luma, int held_component, int owner_component, int ctu, int owner_slot,
+                                     logic [15:0] owner_mask);
+    tb_block start;
+    tb_beat held_beat, owner;
+    int end_mark, end_cycle, rise_cycle;
+    string name;
+
+    name = luma ? "released_head" : "released_head_chroma";
+    reg_write_config(1, 8192);
+    dec.push_rows(ctu, 111, 127, 55, 63);
+
+    // a 16x8 pair at chroma (64 ctu + 48, 56): its co-located luma covers segments 6 and 7 of rows 112
+    // to 127, and its neighbors half-word columns 5 to 7 of rows 55 to 63 of each component
+    start = push_holding_pair(64 * ctu + 48, 56, 16, 8, 0, 1);
+
+    held_beat = dec.add_beat(luma, held_component, luma ? 127 : 63, 8 * (ctu + 1) + 6, luma ? 16'h0C0A : 16'h005A,
+                             dec.random_samples(), dec.last_start_mark);
+    held_beat.mark = dec.new_mark();
+    owner = dec.add_beat(luma, owner_component, luma ? 127 : 63, 8 * ctu + owner_slot, owner_mask, dec.random_samples(), 0);
+    owner.mark = dec.new_mark();
+    dec.push_ctu_end(ctu, 0);
+    end_mark = dec.last_ctu_end_mark;
+    dec.top_edge_starts(ctu, end_mark);
+    dec.push_ctu_end(ctu + 1, 0);
+
+    // pred_ready high one cycle in 41 from the start on, held high again 400 cycles after the CTU_END;
+    // the port's ready stays low from the CTU_END until the held beat steps aside
+    pred_ready_period = 41;
+    while (!dec.mark_done.exists(end_mark))
+      @(posedge clk);
+    end_cycle = cycle;
+    rise_cycle = -1;
+    while (cycle < end_cycle + 400 || (rise_cycle < 0 && cycle < end_cycle + 20000)) begin
+      @(posedge clk);
+      if (cycle >= end_cycle + 400)
+        pred_ready_period = 0;
+      if (rise_cycle < 0 && (luma ? rec_luma_ready : rec_chroma_ready))
+        rise_cycle = cycle;
+    end
+    pred_ready_period = 0;
+    wait_idle(20);
+
+    if (rise_cycle < end_cycle + 4)
+      fail($sformatf("bench: %s, the beat of column %0d left the head %0d cycles after CTU_END %0d, not held by the start",
+                     name, ctu + 1, rise_cycle - end_cycle, ctu));
+    else
+      other_checks++;
+    $display("bottom_rows: %s, start accepted at cycle %0d, held beat at %0d, owner's beat at %0d (slot %0d, mask %04h), CTU_END %0d at %0d, port ready again at %0d, first beat of the start at %0d",
+             name, start.accept_cycle, dec.mark_done[held_beat.mark], dec.mark_done[owner.mark], owner_slot, owner_mask,
+             ctu, end_cycle, rise_cycle, start.first_cycle);
   endtask
 
   task automatic run_bottom_rows();
@@ -1424,6 +1480,10 @@ module ccp_tb;
       bottom_owner_after_end(56);
     if (bottom_case_runs("luma_first"))
       bottom_luma_first(50);
+    if (bottom_case_runs("released_head"))
+      bottom_released_head(1, 0, 0, 45, 0, 16'h8258);
+    if (bottom_case_runs("released_head_chroma"))
+      bottom_released_head(0, 1, 0, 36, 0, 16'h0093);
     dec.gen_line_wait = 1;
     dec.gen_bottom_wait = 1;
     check_status();

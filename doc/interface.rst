@@ -687,7 +687,9 @@ beats of CTU k accepted before CTU_END k:
   between a waiting bottom-row beat and CTU_END k, since the copy waits for
   that start's fetch and the start waits for the beat;
 * every beat of CTU k on a port comes before a second waiting bottom-row beat
-  of a later CTU on that port, and within 63 beats of the first.
+  of a later CTU on that port, and within 63 beats of the first;
+* every beat of CTU k comes before any start of a later CTU that follows a
+  waiting bottom-row beat.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +740,7 @@ beats of CTU k accepted before CTU_END k:
        later CTU, or 64 or more beats behind the first
      - the port holds these beats until after the copy of CTU k, so the
        block stops, or the copy misses a bottom-row beat among them. The
-       decoder keeps the third rule above.
+       decoder keeps the fourth rule above.
    * - bottom-row beat of a later CTU while no CTU owns the bottom rows, and
        CTU k's after it
      - the later CTU owns the rows, CTU k's beats wait for its CTU_END, which
@@ -752,6 +754,11 @@ beats of CTU k accepted before CTU_END k:
      - the line buffer takes CTU k's samples. The CTU buffer word keeps the
        later CTU's samples where its mask is set, since that beat is written
        after the copy, and CTU k's elsewhere.
+   * - start of a later CTU after a waiting bottom-row beat, then a beat of
+       CTU k to a word that the start holds
+     - the start waits for the waiting beat, that beat for the copy, the
+       copy for the beat of CTU k, and that beat for the start, so the block
+       stops. The decoder keeps the fifth rule above.
    * - up to three starts accepted after such a waiting beat and before
        CTU_END k
      - they wait for the beat. CTU_END k is accepted and its copy goes ahead

@@ -10,7 +10,8 @@ clocks and cuts logic power, and rows R1 to R7 from the review of the release
 1.3 plan, which builds the upper levels of the clock tree by script. Rows W1
 to W3 are faults of release 1.3 that directed runs showed, and rows W4 to
 W11 come from the review of the release 1.4 plan, which sets waiting
-bottom-row beats aside. Every finding below was worked against the plan,
+bottom-row beats aside. Row W12 is a fault of release 1.4 that a directed
+run showed. Every finding below was worked against the plan,
 and the plan now carries the fix. The last column names the testbench run
 (``+test=NAME``) or the flow run that covers the case. Where the cover is not
 built yet, the row says so.
@@ -372,7 +373,8 @@ built yet, the row says so.
        the wrong beats: a later CTU's bottom-row beat first while no CTU
        owns the rows, a start of CTU k after a waiting beat whose word it
        holds, a start that reads line buffer k between a waiting beat and
-       CTU_END k.
+       CTU_END k, a start of a later CTU after a waiting beat followed by a
+       beat of CTU k to a word that the start holds.
      - Decoder rules in the *Meissa-CCP interface*, section Bottom rows and
        CTU_END.
      - rules of the decoder; a start reading line buffer k in that window
@@ -409,3 +411,11 @@ built yet, the row says so.
        seen at the ports.
      - Stated as a bound.
      - not covered by a run
+   * - W12
+     - serious
+     - A waiting bottom-row beat of the next CTU that a start holds steps
+       aside after CTU_END k, and the copy starts in the next cycle, before
+       the owner's beat that was behind it is in its bank.
+     - The copy's test that the head waits for a copy alone is cleared in a
+       cycle in which the head steps aside.
+     - ``bottom_rows`` (released_head, released_head_chroma)

@@ -10,7 +10,7 @@ prediction, 8 samples a beat. A register port on its own clock holds the mode
 enables and the picture width. All other ports run on ``clk``. The function
 behind these ports is given in the *Meissa-CCP specification*.
 
-This edition describes release 1.4. The one change of release 1.1 at the
+This edition describes release 1.5. The one change of release 1.1 at the
 ports is marked "Release 1.1" in the sections Register port and Commands.
 
 

@@ -27,13 +27,14 @@ reference decoder, and no conformance stream has been run. The reference model
 (``model/ccp_model.sv``) is bit-exact to this document and is the testbench's
 scoreboard.
 
-This edition describes release 1.4. The change of release 1.1 is marked
+This edition describes release 1.5. The change of release 1.1 is marked
 "Release 1.1" in the section Commands here and in the section Register port
 of the interface document. Release 1.2 gated the SRAM clocks and added the
 logic's clock gates (section Clock gating and power), release 1.3 built the
-upper clock tree by script (section Clock tree), and release 1.4 sets aside
-bottom-row beats that wait for a copy (section Write-back). Earlier releases
-are rebuilt from their own commits, as the README lists.
+upper clock tree by script (section Clock tree), release 1.4 sets aside
+bottom-row beats that wait for a copy (section Write-back), and release 1.5
+makes the copy wait for the owner's beat behind a head that steps aside.
+Earlier releases are rebuilt from their own commits, as the README lists.
 
 
 Operation
@@ -635,8 +636,10 @@ in its bank, and a start accepted after it waits for it. For a copy, the
 beats before its CTU_END count as stored when the only ones missing are a
 set-aside beat of another column, a bottom-row beat of another column that
 waits at the head of its port for a copy alone, or a head held because 63
-beats have passed a set-aside one, each with the beats behind it. The
-decoder rules that keep these cases apart from the copy's own beats are
+beats have passed a set-aside one, each with the beats behind it. This test
+is registered from the head and dropped in a cycle in which the head steps
+aside, so the beat that was behind that head is stored before the copy
+starts. The decoder rules that keep these cases apart from the copy's own beats are
 given in the *Meissa-CCP interface*, section Bottom rows and CTU_END.
 
 Power grid

@@ -98,3 +98,6 @@ threads-4c,final,0.0,0.0,,7,0,31129,release-1.4.rst
 ci-dry-15,ci,,,,7,0,31129,release-1.4.rst
 release-1.4a,signoff (release bars; commit 1962108; failed: record),5.1,0.0,11.6,7,0,31129,release-1.4.rst
 release-1.4,signoff (release bars; commit 7d83540),5.1,0.0,11.6,7,0,31129,release-1.4.rst
+layout-15,final,11.9,0.0,,26,0,31395,layout-15.rst
+record-9,signoff,16.3,0.0,8.7,26,0,31395,record-9.rst
+threads-4d,final,11.9,0.0,,26,0,31395,layout-15.rst

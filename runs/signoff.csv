@@ -1,20 +1,20 @@
 name,figure,value
 ccp,bench_latency_cycles,34
 ccp,bench_pair32_cycles,512
-ccp,cell_area_um2,13572.9
+ccp,cell_area_um2,13596.7
 ccp,core_area_um2,43860.9
 ccp,die_area_um2,45696.6
 ccp,excepted_endpoints,364
 ccp,exceptions,9
-ccp,hold_slack_ns,0.011614
-ccp,logic_power_mw,34.0644
+ccp,hold_slack_ns,0.008655
+ccp,logic_power_mw,34.011
 ccp,max_delays_ns,10.6896
 ccp,period_ns,0.6896
-ccp,power_mw,92.4774
-ccp,setup_slack_ns,0.005139
-ccp,synth_cells,58664
-ccp,timed_endpoints,102199
-ccp,wire_length_um,780841
+ccp,power_mw,92.388
+ccp,setup_slack_ns,0.016305
+ccp,synth_cells,58695
+ccp,timed_endpoints,102223
+ccp,wire_length_um,785804
 ccp-eco1,bench_latency_cycles,34
 ccp-eco1,bench_pair32_cycles,512
 ccp-eco1,cell_area_um2,13426.6

@@ -5,9 +5,9 @@ The chroma predictor ``ccp`` goes into the decoder as a hard macro, one flat
 block of 233.766 x 195.480 um with 20 SRAM macros inside, clocked by ``clk``
 (1.45 GHz) and ``reg_clk`` (100 MHz), with its supply pins on M9. These notes
 tell the top-level owner what the block delivers and what it expects around
-it. They describe release 1.4. Each figure names the run that gave it:
-the release layout (run layout-14, whose abstract and timing models are
-committed in ``views/``) and its whole sign-off (record-8), or, where a
+it. They describe release 1.5. Each figure names the run that gave it:
+the release layout (run layout-15, whose abstract and timing models are
+committed in ``views/``) and its whole sign-off (record-9), or, where a
 section says so, a release whose figure was not measured again. The open
 items at the end say what still misses.
 
@@ -16,27 +16,40 @@ and the *Meissa-CCP interface*. Port names, widths, budgets and handshakes are
 defined there and are not repeated here.
 
 
+Release 1.5
+-----------
+
+Release 1.5 mends one fault of release 1.4: the CTU_END copy now waits for
+the owner's bottom-row beat behind a waiting beat of the next CTU that steps
+aside after the CTU_END. It is laid out anew on the outline and pins of
+release 1.4. For the top-level owner the release changes the following:
+
+* Ports, registers, port budgets, resets and derates are unchanged. The
+  *Meissa-CCP interface*, section Bottom rows and CTU_END, has a fifth
+  decoder rule: every beat of CTU k comes before any start of a later CTU
+  that follows a waiting bottom-row beat.
+* ``views/ccp.lef`` is the same file as before. The timing models in
+  ``views/`` are new, written from the release 1.5 layout, so a top must
+  take them and balance its tree again (section Clock insertion gives the
+  figures of release 1.3, which were not measured again).
+* Power is 92.39 mW in the workload at TT, the logic 34.01 mW, and the
+  static drop 1.47% on the worse rail (record-9).
+* The scan chains are stitched again: 18,493 flops, 1,149 or 1,150 on each
+  ``clk`` chain and 98 on chain 16, so a top must take the chain file of
+  release 1.5.
+
 Release 1.4
 -----------
 
-Release 1.4 mends the write-back's handling of bottom-row beats around
-CTU_END and is laid out anew on the outline and pins of release 1.3. For the
-top-level owner the release changes the following:
-
-* At the ports, a bottom-row beat that waits for a CTU_END copy is set aside
-  and the port's later beats pass it, and a column's bottom-row beats after
-  its CTU_END wait for that copy. The decoder must keep the rules of the
-  *Meissa-CCP interface*, section Bottom rows and CTU_END, which are new.
-  Ports, registers, port budgets, resets and derates are unchanged.
-* ``views/ccp.lef`` is the same file as before. The timing models in
-  ``views/`` are new, written from the release 1.4 layout, so a top must
-  take them and balance its tree again (section Clock insertion gives the
-  figures of release 1.3, which were not measured again).
-* Power is 92.48 mW in the workload at TT (91.79 mW on release 1.3), the
-  logic 34.06 mW, and the static drop 1.48% on the worse rail (record-8).
-* The scan chains are stitched again: 18,489 flops, 1,149 or 1,150 on each
-  ``clk`` chain and 98 on chain 16, so a top must take the chain file of
-  release 1.4.
+Release 1.4 (commit 7d83540) mended the write-back's handling of bottom-row
+beats around CTU_END and was laid out anew on the outline and pins of
+release 1.3. What it changed at the ports stands in release 1.5: a
+bottom-row beat that waits for a CTU_END copy is set aside and the port's
+later beats pass it, a column's bottom-row beats after its CTU_END wait for
+that copy, and the decoder keeps the rules of the *Meissa-CCP interface*,
+section Bottom rows and CTU_END. Its timing models, power (92.48 mW,
+record-8) and scan chain file (18,489 flops) are replaced by those of
+release 1.5 above.
 
 Release 1.3
 -----------
@@ -397,6 +410,9 @@ flop (SDFH) has only an inverted output, so the chain inverts at every flop.
 ``scan_out``, each with its polarity (1 where the flop holds the complement
 of the bit that entered at ``scan_in``), and the polarity at ``scan_out``,
 which on release 1.2 is 1 on chains 2, 6, 8, 12 and 13 and 0 on the others.
+On release 1.5 the 16 ``clk`` chains hold 1,149 or 1,150 flops each, 18,395
+in all, and chain 16 holds 98 (layout-15); the table and polarities below
+are those of release 1.2.
 
 .. list-table:: Chains of release 1.2 (power-11)
    :header-rows: 1
@@ -432,8 +448,10 @@ Power
 -----
 
 Every figure below rests on typical, abstract SRAM models and is an
-estimate. Sign-off's power check gives 91.79 mW for the testbench's workload
-at TT and 1.45 GHz on release 1.3 (run record-7), of which the twenty SRAM
+estimate. Sign-off's power check gives 92.39 mW for the workload on release
+1.5, of which the macros draw 58.38 mW and the logic 34.01 mW (record-9);
+the other figures of this section are those of the earlier releases that
+they name. It gives 91.79 mW for the testbench's workload at TT and 1.45 GHz on release 1.3 (run record-7), of which the twenty SRAM
 macros draw 58.35 mW and the logic 33.43 mW; release 1.2 drew 93.84 mW, the
 logic 35.46 (power-11). Release 1.1 drew 161.0 mW, and
 the 1.1 function's own layout 160.85 mW, of which 122.96 mW in the macros
@@ -504,7 +522,11 @@ layout. Release 1.2 keeps the outline and the grid of release 1.0.
      - 41.9, 91.9, 141.9, 191.9
      - 22.7, 72.7, 122.7, 172.7
 
-The static drop of release 1.3 is 1.90% (13.31 mV) on VSS and 1.39%
+The static drop of release 1.5 is 1.47% (10.27 mV) on VSS and 1.41%
+(9.87 mV) on VDD (record-9; maps in ``doc/drop_record-9_VDD.png`` and
+``doc/drop_record-9_VSS.png``), which leaves the top 1.53% on VSS and 1.59%
+on VDD of the 3% shared below; the split of the worst points that follows
+was made on release 1.3 and not again. The static drop of release 1.3 is 1.90% (13.31 mV) on VSS and 1.39%
 (9.76 mV) on VDD (record-7), with the worst points at clock buffers that
 switch in every cycle: a leaf buffer of the west strip on VSS and an eighth
 of the clock trunk on VDD (*Meissa-CCP specification*, section Power grid;
@@ -704,7 +726,7 @@ What was not judged
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` that stand on release 1.4.
+These are the rows of ``signoff/pending`` that stand on release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -713,12 +735,12 @@ These are the rows of ``signoff/pending`` that stand on release 1.4.
    * - Item
      - Figure and cause
    * - global route overflow
-     - 7 tracks over the adjusted capacity after the last step on the
+     - 26 tracks over the adjusted capacity after the last step on the
        global routes, every edge with free tracks, and no router violation
-       (layout-14; 48 on release 1.3).
+       (layout-15; 7 on release 1.4, 48 on release 1.3).
    * - model check
      - the timing models miss on some port groups, all on the safe side
        (section Model check gives the figures of earlier releases; the
-       release 1.4 figures are in the README's table of targets). The timer
+       release 1.5 figures are in the README's table of targets). The timer
        that writes the models times gate inputs that carry one signal as
        switching together, and the open timer one at a time.

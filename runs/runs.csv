@@ -101,3 +101,5 @@ release-1.4,signoff (release bars; commit 7d83540),5.1,0.0,11.6,7,0,31129,releas
 layout-15,final,11.9,0.0,,26,0,31395,layout-15.rst
 record-9,signoff,16.3,0.0,8.7,26,0,31395,record-9.rst
 threads-4d,final,11.9,0.0,,26,0,31395,layout-15.rst
+release-1.5,signoff (release bars; commit 4eba43e),16.3,0.0,8.7,26,0,31395,release-1.5.rst
+ci-dry-16,ci,,,,26,0,31395,release-1.5.rst
